@@ -1,0 +1,152 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it and recomputing its budgets. Findings 1 to 10 come
+from that review. Cases 11 to 14 come from a second review of the plan and held
+for it. Each row gives the failing case, its severity, the fix now in the
+specification or the reason for none, and the test or run that covers it.
+Entries marked planned do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Input 0 carries stream A to output 5 and stream B to output 2. Tile 5
+       stops returning credits, A's flits still enter the shared holding queue
+       and block its head, and B delivers nothing. In a ring of three routers
+       the heads block each other for good.
+     - high
+     - The downstream credit check moved to the read scheduler's pick, with a
+       counter per stream and branch. A queued flit has credit on every branch
+       and waits only for arbitration.
+     - bench run test=stalled_branch (planned), model runs model=message and
+       model=pipeline (planned), bench assertion that a granted branch held a
+       credit (planned)
+   * - 2
+     - About 17,000 scan flops (6,250 um2) in a crossbar of 150 x 55 um with room
+       for 4,950 um2 of cells at 60%, and about 2,100 wires across its centre
+       line against about 1,850 tracks.
+     - high
+     - The counters moved to the port partitions. The crossbar is planned at 130
+       x 95 um, set by its centre-line wires and its pin rows, and the die at
+       about 345 um.
+     - synthesis run level=mtr_crossbar with its flop count, global route run
+       level=mtr_crossbar at its outline (planned)
+   * - 3
+     - Router B resets while router C holds 8 of B's flits in a 20-entry region.
+       B's counter is rewritten to 20, B sends 20 flits into 12 free entries, and
+       C's write pointer overwrites unread flits.
+     - high
+     - A flit for a full region is dropped and counted in ``OVERFLOWED``, never
+       written. The specification gives the recovery sequence after a core
+       reset.
+     - bench runs test=core_reset_recovery and test=overcredit (planned)
+   * - 4
+     - Port 4 is disabled with three flits in the holding queue and credits
+       still owed. Retires and returned credits reach registers behind the
+       closed gate and are lost, or a frozen head is granted twice.
+     - high
+     - Credit, retire and configuration registers run on the ungated clock. The
+       gate covers the data path only and stays open while the input is busy.
+     - bench run test=port_toggle (planned)
+   * - 5
+     - Port enables reset to 0, so the gates stay closed during reset and the
+       control flops behind them stay unknown.
+     - high
+     - The gate enable includes the reset and ``scan_en``, and the reset lasts at
+       least 16 cycles, beyond the gate's latency.
+     - four-state reset simulation with every port disabled (planned)
+   * - 6
+     - The enable bit sat in the table word, which is writable only while the
+       stream is disabled, so a running stream could not be stopped. A flit
+       still queued after a region shrank from 24 to 8 overfilled it by one.
+     - medium
+     - The enable has its own word, writable at any time. A stream is empty when
+       every accepted flit has been credited upstream, and table and counters
+       are writable only while it is disabled and empty.
+     - bench run test=stream_reconfigure (planned), with a refused write while
+       not empty
+   * - 7
+     - One stream per input with one broadcast leaves seven outputs shared by
+       two inputs. The output that carries only the broadcast is served every
+       other cycle and shows 188 Gb/s.
+     - medium
+     - The workload has two phases that oversubscribe no output, a broadcast to
+       all eight outputs and a permutation of eight unicast streams. The figure
+       is the slowest output over both.
+     - bench run test=workload (planned), goal ``bench_output_gbps`` of at least
+       376
+   * - 8
+     - About 29,000 instances per port partition at ``STREAMS`` = 32, and 40
+       streams add only about 830 flops.
+     - medium
+     - The branch counters add about 4,100 flops per port partition. The first
+       synthesis counts each level, ``STREAMS`` is set for the nearest match,
+       and the planned size is corrected where it cannot be reached. No logic is
+       added to reach a size.
+     - first synthesis of each level and the choice of ``STREAMS`` (planned)
+   * - 9
+     - The 542 wires of a corner turn fit a 13 um band only when M2 is counted,
+       but M1 and M2 serve the edge registers. On M4 and M6 alone they need
+       about 23 um, and 25 um with power straps.
+     - medium
+     - The edge band is 25 um wide.
+     - global route run level=dodger_mtr at the planned band, with its overflow
+       (planned)
+   * - 10
+     - Head select, a 32-to-1 counter lookup, request, an eight-way round robin
+       and update make about 18 levels, about 705 ps at SS in LVT before wire.
+     - medium
+     - With the credit check at the pick, the allocation loop is head select,
+       round robin and retire, and the pick loop reads registered counter flags.
+       Each is about 12 levels.
+     - placed timing run at SS of both loops at each level, SLVT share script
+       (planned)
+   * - 11
+     - A downstream router resets while 6 flits of a stream wait in the upstream
+       SRAM with its branch counter at 0. The stream is disabled but cannot
+       become empty, and its counter cannot be rewritten until it is, so the
+       recovery sequence hangs.
+     - high
+     - Per-stream flush. With ``CONTROL.flush`` set and the stream disabled, its
+       unread flits are discarded without downstream credits and credited
+       upstream, and the stream becomes empty.
+     - bench run test=recovery_flush (planned)
+   * - 12
+     - A stream is empty here while its 24 flits still fill a stalled downstream
+       region. Its pair is given to a stream of another input loaded with 24
+       credits, which overruns the region, and the old stream's late credits
+       raise the new counter too.
+     - medium
+     - None in hardware, which cannot see the downstream region. Software
+       reuses a pair or rewrites counters only when every branch counter of the
+       old stream is back at its loaded size.
+     - bench run test=pair_reuse (planned), which moves a pair under a stalled
+       receiver
+   * - 13
+     - A flit reaches a disabled, idle port whose gate is closed. The gated
+       registers miss it, and either stale register contents are forwarded as
+       a flit or the flit vanishes uncounted and its credit is lost.
+     - high
+     - A disabled port drops and counts the flit on the ungated clock before any
+       count changes. The port enable is taken with the flit at the partition
+       input, the same value that sets the gate for that edge.
+     - bench run test=disabled_port_drop (planned), with a flit in the cycle
+       after the port is enabled
+   * - 14
+     - Two streams on different inputs share an output and downstream stream ID
+       and are enabled one at a time. Credits for one also raise the other's
+       counter, and matching only enabled streams would lose the credits of a
+       stream disabled with flits outstanding.
+     - medium
+     - Credits match disabled streams too, and the uniqueness rule covers every
+       stream with a nonzero fork mask.
+     - bench run test=disabled_stream_credit (planned)

@@ -1,0 +1,874 @@
+========================
+Dodger-MTR specification
+========================
+
+Design
+======
+
+Dodger-MTR is the multicast stream router of one quad of the baseband
+accelerator. It has eight ports, the four array links to the neighbouring
+routers and the local ports of the four tiles of its quad. Each port carries a
+valid/credit stream of 256-bit flits with a 6-bit stream ID and a last flag, one
+flit per cycle in each direction. The ports, the registers and the outcome of
+the collisions at them are specified in the interface specification
+(``interface.rst``).
+
+Multicast trees are built offline as minimal spanning trees, so a flit is copied
+only where its tree branches. The router looks up each inbound stream in the
+circuit table of its input and copies the flit to the outputs in the stream's
+fork mask. In the tree-based scheme of the reference paper on switch tree-based
+multicast (STBA), Section 2.1, one blocked branch blocks the whole tree. Here a
+flit leaves the ingress buffer only when every branch of its stream has space
+downstream, so a stalled branch holds back its own stream and no other. Long
+links between routers are cut by one-flit buffers (same paper, Section 2.2). L
+below is the number of such buffer stages on a link in each direction. The
+paper's configuration switches are not used.
+
+The router is built in ASAP7 for 680 ps (1.47 GHz) at SS, 0.63 V, 100 C, with
+about 320,000 placed instances and 32 two-port SRAM macros. Figures below that
+depend on SRAM timing are estimates, because the macro has a typical timing
+view only, derated by 10%.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 22 10 42
+
+   * - Level
+     - Module
+     - Instances
+     - Planned size
+     - Contents
+   * - top
+     - ``dodger_mtr``
+     - 1
+     - 20,000 own
+     - Edge band registers of all stream port bits (4,336 flops), reset
+       synchronizers and reset distribution, APB3 slave and clock-domain
+       crossing, configuration bus, scan routing.
+   * - port partition
+     - ``mtr_port``
+     - ``u_port_north``, ``u_port_east``, ``u_port_south``, ``u_port_west``
+     - 65,000 each
+     - Array input and local input of one edge. Per input: partition input
+       register, circuit table, regions, four SRAM macros and the last flags,
+       read scheduler with its branch credit counters, read pipeline, retire
+       FIFO and upstream credit return, clock gate. Feedthroughs of the edge's
+       two outputs and of their returned credits.
+   * - crossbar partition
+     - ``mtr_crossbar``
+     - ``u_crossbar``
+     - 40,000
+     - Eight holding queues, eight round-robin allocators, 8x8 data crossbar,
+       output registers, SENT counters, broadcast of returned credits, one clock
+       gate per input.
+
+``mtr_port`` is hardened once and placed four times. It has no parameter and
+does not know its edge. The package parameter ``STREAMS`` (streams per input,
+planned 32) sets the size of the port partitions. It may be set between 8 and 40
+after the first synthesis and is never overridden per instance. SRAM macros,
+clock gates and synchronizers are used only through the wrappers
+``mtr_sram_128x64``, ``mtr_clock_gate`` and ``mtr_sync``.
+
+Router ports are numbered as follows, and fork masks use these numbers. Branch
+b of a stream is output b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Router port
+     - Die ports
+     - Partition
+     - Index k in the partition
+   * - 0, 1, 2, 3
+     - ``array_north``, ``array_east``, ``array_south``, ``array_west``
+     - ``u_port_north``, ``u_port_east``, ``u_port_south``, ``u_port_west``
+     - 0
+   * - 4, 5, 6, 7
+     - ``local_north``, ``local_east``, ``local_south``, ``local_west``
+     - ``u_port_north``, ``u_port_east``, ``u_port_south``, ``u_port_west``
+     - 1
+
+Port partition ``u_port_<edge e>`` holds inputs e and 4+e and carries the
+feedthroughs of outputs e and 4+e.
+
+Pipeline
+========
+
+Without contention a flit moves as in the table below. Cycle 0 is the cycle in
+which the flit is on its input pin, and edge n is the rising edge of
+``core_clk`` that ends cycle n-1. Half edges are falling edges inside the SRAM
+wrapper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Edge
+     - Where
+     - Registered
+   * - 1
+     - top edge band
+     - Inbound flit.
+   * - 2
+     - port
+     - Partition input register (raw flit).
+   * - 3
+     - port
+     - Table lookup and the accept or drop decision. SRAM write address (the
+       region's write pointer), write data and last flag. The stream's occupancy
+       and unread count rise and its write pointer advances.
+   * - 3.5
+     - port, wrapper
+     - SRAM write inputs on the falling edge.
+   * - 4
+     - port
+     - SRAM write. Read scheduler pick, in which the stream counted at edge 3 is
+       already eligible. The pick takes one credit from each branch in the fork
+       mask and one holding-queue credit, lowers the unread count, advances the
+       read pointer and pushes the input stream ID into the retire FIFO.
+   * - 4.5
+     - port, wrapper
+     - SRAM read address on the falling edge.
+   * - 5
+     - port
+     - SRAM read in the macro.
+   * - 6
+     - port
+     - Read data, fork mask, downstream stream ID and last flag, which are the
+       partition's outputs to the crossbar.
+   * - 7
+     - crossbar
+     - Holding-queue entry, written from the partition inputs.
+   * - 8
+     - crossbar
+     - Per-output grant. Each granted input's head is copied into that input's
+       granted data register. The retire pulse is registered when the head's
+       remaining mask is fully granted.
+   * - 9
+     - crossbar
+     - Output register, loaded from the granted data register of the input
+       granted at edge 8.
+   * - 10
+     - top edge band
+     - Outbound flit, on the output pin in cycle 10.
+
+Latencies
+---------
+
+The first branch reaches its output pin in cycle 10. This is one edge in the
+edge band on the way in, five in the port partition (edges 2 to 6), three in the
+crossbar (edges 7 to 9) and one in the edge band on the way out. The limit is 10
+cycles, so no stage can be added on this path. The partition input register at
+edge 2 is there because each partition input is registered at the partition
+edge, which gives the corner turn between the edge band and the port partition
+a full cycle. The granted data register is loaded at the same edge as the
+grant, so the output multiplexer reads registers rather than the queue's head
+select, and it adds no cycle.
+
+The retire pulse registered at edge 8 reaches the port's input register at edge
+9. The port looks up the retire FIFO's head (the input stream ID) and registers
+the credit output at edge 10, where the stream's occupancy falls. The edge band
+registers the credit at edge 11, so the credit is on the pin in cycle 11, 3
+cycles after the slowest branch's grant. The limit is 6 cycles.
+
+A returned downstream credit on a die pin in cycle 0 is registered in the edge
+band at edge 1, passes the output's port partition as a feedthrough, is
+registered at the crossbar input at edge 2 and in the crossbar's four broadcast
+copies at edge 3, enters the port partitions at edge 4 and increments the branch
+counter at edge 5. It can be used by a pick registered at edge 6.
+
+Read scheduler and branch credits
+---------------------------------
+
+Each input keeps, for each stream s and branch b, an 8-bit counter of the space
+left in branch b's downstream region. Software loads it with that region's size.
+A stream is eligible when its unread count is nonzero, a holding-queue credit is
+free, and the counters of all branches in its fork mask are nonzero. The stream
+enable does not matter here, so a disabled stream drains what it accepted. The
+scheduler picks one eligible stream per cycle in round-robin order. Each counter
+has registered "nonzero" and "greater than one" flags, computed from the
+counter's next value, so that eligibility in the next cycle does not wait for an
+adder.
+
+A stream with ``CONTROL.flush`` set and ``CONTROL.enable`` clear is eligible with
+a nonzero unread count and a free holding-queue credit, without a downstream
+credit check. Its flits go on with fork mask 0 and take no branch credit. Such a
+flit retires at the head of the holding queue without a grant and returns its
+upstream credit as usual.
+
+A returned credit for output o and downstream stream d increments counter
+``[s][o]`` of every stream s, enabled or not, whose fork mask holds bit o and
+whose downstream stream ID is d. The configuration rules in the interface
+specification allow at most one such stream in the router.
+
+Holding queue and allocation
+----------------------------
+
+The holding queue of each input is a FIFO of ``QUEUE_DEPTH`` entries, each with
+256 data bits, the downstream stream ID, the last flag and the remaining mask
+(271 bits). Only the head is offered to the allocators, which keeps each stream
+in order on each branch. Each output has a round-robin arbiter over the eight
+inputs that request it (head valid and remaining mask bit set). One head can be
+granted by any subset of outputs in one cycle. The granted bits are cleared from
+the remaining mask, and the head retires when the mask is empty. A head with
+mask 0 (a flushed flit) retires at once. Because a queued flit already holds
+a credit on each of its branches, allocation is arbitration alone and takes one
+cycle, so streams are sent back to back.
+
+The read scheduler holds ``QUEUE_DEPTH`` holding-queue credits per input. A pick
+registered at edge 4 takes one. With no contention its flit retires at edge 8,
+the retire reaches the port at edge 9 and returns the credit into a registered
+counter at edge 10, which the pick at edge 11 can use. A credit is therefore out
+for the picks at edges 4 to 10, which is seven picks, and a depth of 7 sustains
+one flit per cycle from one input. The queue cannot overflow, because it holds
+no more flits than there are credits, and the crossbar has no backpressure
+towards the port. The retire FIFO of the upstream credit return holds at most
+one entry per outstanding holding-queue credit, so its depth is also 7.
+
+Credit loop and region size
+---------------------------
+
+Software splits the 128 entries of each input into per-stream regions (base and
+size). The sender's credit counter for a stream starts at the region's size. A
+stream sustains one flit per cycle only when its region covers the round trip of
+its credit loop.
+
+Between two routers of this design the loop is counted from a pick in the
+upstream router U to the first pick that can use the same credit again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - U's pick (edge 4) to the flit on U's output pin (cycle 10)
+     - 6
+   * - Link buffer stages from U to the downstream router R
+     - L
+   * - R's input pin to R's upstream credit pin, no contention
+     - 11
+   * - Link buffer stages from R back to U
+     - L
+   * - Credit on U's pin to a pick that can use it
+     - 6
+   * - Total
+     - 23 + 2L
+
+The minimum region size for full rate is therefore N = 23 + 2L, which is 23
+flits for L = 0 and 25 flits for L = 1. A smaller region of N flits gives N /
+(23 + 2L) flits per cycle. In general N = 11 + t + 2L, where t is the number of
+cycles from a credit on the sender's credit pin to the flit that uses it on the
+sender's data pin (12 for this design).
+
+Configuration path
+------------------
+
+The APB3 slave in the top runs on ``apb_pclk`` and serves one access at a time.
+It holds address, direction and write data and raises a four-phase request,
+which is synchronized into the core domain. The core side runs one transfer on
+the registered configuration bus to the owning partition and returns read data
+and an error flag with an acknowledge, which is synchronized back. The slave
+then completes the access and drops the request, and the core side drops the
+acknowledge. The top decodes the owner from the word address. The SENT word of
+a port slot belongs to the crossbar, and all other words of input i belong to
+``u_port_<edge i mod 4>``.
+
+On the configuration bus, ``cfg_valid`` is a one-cycle pulse that already
+selects the partition, with ``cfg_write``, ``cfg_address[13:0]`` (the word
+address) and ``cfg_wdata[31:0]``. The partition answers within 8 cycles with a
+one-cycle ``cfg_ready`` pulse and ``cfg_rdata[31:0]`` and ``cfg_error``. All of
+these are registered at both ends. Address bit 13 (input number divided by 4)
+tells a port partition whether the access is for its array input (0) or its
+local input (1).
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+     - Use
+   * - ``core_clk``
+     - 1.47 GHz (680 ps)
+     - 100 MHz
+     - All flops but the APB slave's. All flops capture on the rising edge,
+       except the SRAM input registers inside the wrapper.
+   * - ``apb_pclk``
+     - 100 MHz, asynchronous to ``core_clk``
+     - 100 MHz
+     - APB slave and its side of the crossing.
+
+No port of the die or of a partition is timed from the falling edge or from a
+divided clock.
+
+Core reset
+----------
+
+``core_rst_n`` is asserted asynchronously. The top synchronizes it with
+``mtr_sync`` and distributes it through registered stages to every partition,
+where it is a synchronous active-low reset on control state (valids, pointers,
+counters, tables, enables). Wide data registers have no reset. The reset must be
+held for at least 16 ``core_clk`` cycles with the clock running, which covers
+the distribution stages, the clock gates' latency and two more edges at each
+gated flop.
+
+A core reset clears the tables, regions, counters, enables, queues and buffers
+of the core domain. From the assertion until the reset has been released in all
+partitions, the edge band holds all inbound valids and outbound credits at 0, so no inbound flit is taken and no credit leaves the router. Returned
+downstream credits are ignored. The APB slave sees the core as not ready through
+a synchronized status and refuses accesses that need the core domain. The
+interface specification gives the windows at the pins.
+
+Because the buffered flits and the branch counters are lost, the credit state of
+the neighbours for streams through the router is stale afterwards. An inbound
+flit for a full region is dropped and counted rather than written, so a wrong
+counter upstream cannot overwrite buffered flits.
+
+APB reset
+---------
+
+While ``apb_presetn`` is asserted the core domain keeps its state and its
+traffic. The APB slave drops its request. If the core side had already seen the
+request, it finishes the transfer and its handshake, so an access that was in
+flight is executed once or not at all. After the APB reset the slave raises no
+new request until the acknowledge of the old one has fallen. If the core domain
+sees a request already high when its own reset ends, it answers with an error
+and does not execute it.
+
+Recovery after a core reset
+---------------------------
+
+After router R had a core reset alone, software restores the trees through R in
+the steps below. U is a neighbour that feeds a stream S into R, and D is a
+neighbour that R feeds.
+
+#. At U, disable S and set its flush bit (``CONTROL`` = flush 1, enable 0). The
+   flits of S in U's SRAM would wait for credits that R will not return. The
+   flush discards them, returns their upstream credits, and lets S become empty
+   without a downstream credit. The flush acts on all branches of S, so the
+   whole tree of S is restarted.
+#. At U, wait until ``STATUS.empty`` of S is set.
+#. At D, disable the streams that R fed and wait until each is empty, so that
+   D returns no more credits for flits sent before the reset. Credits that
+   reach R before its tables are written match no stream and are ignored.
+#. At R, wait until an APB access succeeds, then write each stream's ``TABLE``
+   and its ``CREDIT`` words (each branch's downstream region size).
+#. At U, rewrite the ``CREDIT`` word of the branch towards R with R's region
+   size for S. Other branches of S may be rewritten only when their counters
+   are back at their loaded sizes (rule 2 below).
+#. Enable from downstream to upstream: the streams at D, then the streams and
+   ports at R (``CONTROL.enable``, ``PORT_CONTROL.enable``), then S at U with its
+   flush bit cleared.
+
+Four rules make this sequence and any reconfiguration safe.
+
+#. Per-stream flush. A disabled stream with its flush bit set drains without
+   downstream credits, as described under the read scheduler.
+#. An (output, downstream stream) pair, or a stream's table and counters, may be
+   reused or rewritten only after every branch counter of the old stream has
+   returned to its downstream region size. The hardware cannot see that size,
+   so software keeps this rule. A branch whose neighbour was reset is exempt once
+   that neighbour's recovery is complete, because its credits will never
+   return.
+#. A disabled port drops and counts inbound flits on the ungated clock before
+   any count changes. Flits accepted earlier keep the port's clock gate open
+   until they are credited. The port enable that decides a flit's acceptance is
+   the value in force when the flit is captured in the partition input register,
+   which is the same value that opened or closed the clock gate for that edge.
+#. Returned credits match disabled streams too, and the uniqueness rule covers
+   every stream with a nonzero fork mask, enabled or not. Software clears the
+   old stream's fork mask before another stream takes its pair.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - ``scan_en``
+     - ``scan_mode``
+     - Clock gates
+   * - ``func``
+     - ``core_clk`` 680 ps, ``apb_pclk`` 10 ns
+     - 0
+     - 0
+     - Enabled by their own terms.
+   * - ``shift``
+     - Both 10 ns (100 MHz)
+     - 1
+     - 1
+     - Held open by ``scan_en``.
+
+In shift mode ``scan_mode`` takes both resets straight from their pins instead
+of from the synchronizers, so the synchronizer flops shift like any other flop.
+Both reset pins are held high while shifting. Setup uncertainty is 20 ps in
+both modes. Hold uncertainty is 6 ps for A0 and 10 ps for B0, at SS and FF.
+
+Clock gating
+------------
+
+Each input of a port partition has one ``mtr_clock_gate`` that covers its data
+path only: the raw data register, the write data register, the four SRAM
+wrappers and the read data register. Its enable is the port enable, or the input
+being busy (any stream with nonzero occupancy, any valid in the ingress or read
+pipeline, an inbound valid in the partition input register), or the reset, or
+``scan_en``. Its test enable is ``scan_en``. Counters, tables, pointers, the
+retire FIFO, the credit logic and the configuration registers run on the
+ungated ``core_clk``, so no retire or credit is lost while a data path is gated.
+A port therefore closes its gate only when it is disabled and idle, and all
+gated flops see clock edges during reset.
+
+The crossbar has one gate per input that covers that input's holding-queue
+storage. Its enable is an inbound valid at the partition input, a nonempty queue,
+the reset, or ``scan_en``.
+
+Memories
+========
+
+Each input has four ``fakeregfile_128x64`` macros side by side in width, so one
+address holds one 256-bit flit. The last flags (128 per input) are kept in
+flops. The write mask is tied high. ``mtr_sram_128x64`` captures inputs
+presented in cycle t on the falling edge, the macro writes or reads at edge t+1,
+and the caller registers the read data at edge t+2. The macro's typical view
+gives 218 ps clock to data and 50 ps setup and hold. Derated by 10% these become
+240 ps and 55 ps, which leaves about 370 ps of the read cycle for the wire to the
+read data register, and half a cycle of hold margin at the macro inputs.
+
+A read never targets the address written at the same edge. A write goes to the
+slot at the region's write pointer, which is free because the region is not
+full. A read goes to an unread slot, which stays occupied until its upstream
+credit leaves, at least five cycles after the read. Regions of different streams
+do not overlap (a configuration rule), so a read of one stream and a write of
+another do not meet on one address.
+
+Floorplan
+=========
+
+Outlines
+--------
+
+The die is square, with the crossbar partition at the centre, one port partition
+in each corner and a 25 um edge band around the perimeter. Standard-cell
+partitions in ASAP7 may be flipped but not turned, so the four copies of
+``mtr_port`` are placed R0 (``u_port_north``, north-west), MY (``u_port_east``,
+north-east), MX (``u_port_west``, south-west) and R180 (``u_port_south``,
+south-east). The crossbar lies between the two rows, with top-level regions to
+its west (APB, configuration, clocks and resets) and east (configuration
+repeaters). Channels between facing partitions are 12 um wide.
+
+::
+
+   +------------------------ edge band 25 um -------------------------+
+   |   u_port_north (R0)   141.5 x 88   | 12 |  u_port_east (MY)      |
+   +------------------------------------+----+------------------------+
+   |                        12 um channel                             |
+   |  west region     |   u_crossbar  130 x 95    |  east region      |
+   |  82.5 x 95       |                           |  82.5 x 95        |
+   |                        12 um channel                             |
+   +------------------------------------+----+------------------------+
+   |   u_port_west (MX)                 | 12 |  u_port_south (R180)   |
+   +------------------------------------------------------------------+
+
+The sizes below use the estimates of the planning stage. The first synthesis
+replaces them, and the outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Item
+     - Size
+     - Derivation
+   * - ``mtr_port``
+     - 141.5 x 88 um
+     - About 5,500 um2 of cells (scan flops 0.36 um2) and 8 x 281 um2 of SRAM at
+       63% give 12,300 um2. The width follows from the square die below, and the
+       outline starts at 62%.
+   * - ``mtr_crossbar`` height
+     - 95 um
+     - 2,104 wires cross its vertical centre line (eight 263-bit buses) on M4
+       and M6, which give 20.8 + 15.6 = 36.4 tracks per um. At 65% use they need
+       89 um, and power straps bring this to 95 um.
+   * - ``mtr_crossbar`` width
+     - 130 um
+     - Each port partition's 1,144 crossbar pins at 40% of the M3 and M5 tracks
+       (27.8 + 20.8 = 48.6 per um) fill 58.8 um. Two facing pin rows and the 12 um
+       channel between them give 130 um. About 7,000 um2 of cells start at 57%,
+       below the 60% target, because wires and pins set this outline.
+   * - Edge band
+     - 25 um
+     - A corner turn carries 542 wires on M4 and M6 (or M5 and M7), 36.4 tracks
+       per um, while M1 and M2 serve the edge registers. At 65% use this is
+       22.9 um, and power straps bring it to 25 um.
+   * - Die
+     - 345 x 345 um
+     - Width 25 + 141.5 + 12 + 141.5 + 25. Height 25 + 88 + 12 + 95 + 12 + 88 +
+       25. The partitions cover about half of the die.
+
+The planning estimates predate these additions to the pipeline: the seventh
+holding-queue entry and the granted data registers in the crossbar (about 4,500
+flops) and, in each port partition, the registered credit flags, the statistics
+counters and the partition input registers (about 1,800 flops). At the same cell
+area per flop, the crossbar would need about 130 x 116 um and the die about
+372 um. The first synthesis decides.
+
+.. list-table:: Measured sizes (filled in from the first synthesis)
+   :header-rows: 1
+
+   * - Level
+     - Planned instances
+     - ``STREAMS``
+     - Synthesized cells
+     - Flops
+     - Cell area (um2)
+     - Utilization at the outline
+   * - ``mtr_port``
+     - 65,000
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
+   * - ``mtr_crossbar``
+     - 40,000
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
+   * - ``dodger_mtr`` (own)
+     - 20,000
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
+
+Pins
+----
+
+In the frame of the R0 copy, ``mtr_port`` has the pins below. Partitions route
+on M1 to M6, so pins on the top and bottom sides use the vertical layers M3 and
+M5, and pins on the left and right sides use the horizontal layers M4 and M6. No
+side uses more than 40% of a layer's tracks for pins, which is at most 11.1 pins
+per um on M3, 8.3 on M5, 8.3 on M4 and 6.2 on M6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 10 12 20
+
+   * - Side
+     - Signals
+     - Pins
+     - Layers
+     - Span at 40%
+   * - top, outer end
+     - Array port: inbound flit, upstream credit, outbound flit, returned credit
+     - 542
+     - M3, M5
+     - 27.9 um
+   * - left, top end
+     - Local port, the same signals
+     - 542
+     - M4, M6
+     - 37.2 um
+   * - bottom, inner corner
+     - ``core_clk``
+     - 1
+     - M5
+     -
+   * - bottom, from the inner corner outwards
+     - Crossbar: flits to the crossbar, retires, credit broadcast, outbound
+       flits and returned credits of the feedthroughs
+     - 1,144
+     - M3, M5
+     - 58.8 um
+   * - bottom, outer end
+     - Configuration bus, ``core_rst_n``, ``scan_en``, ``scan_mode``, 16 scan
+       inputs and outputs
+     - 117
+     - M3, M5
+     - 6 um, spread over 20 um
+   * - right
+     - none
+     - 0
+     -
+     -
+
+Both stream ports of a copy therefore sit at its outer corner. Each copy has one
+port on its own die edge and one that reaches it around a corner of the edge
+band: the north local port turns into the left side of ``u_port_north``, the
+east array link into the top of ``u_port_east``, the south local port into the
+right side of ``u_port_south`` and the west array link into the bottom of
+``u_port_west``. The die pins of each edge lie near the corner that its
+partition occupies, which keeps the corner turns short. The timing budgets
+allow up to 280 um.
+
+Die pins on the north and south edges use M5 and M7, and those on the east and
+west edges use M4 and M6 (36.4 tracks per um either way). Each edge has 1,084
+stream pins, which fill 60 um at 50% of the tracks. The west edge also has the
+APB port, both clocks and resets at its middle, and the scan pins.
+
+The crossbar has 2,288 pins on each of its top and bottom sides, from the two
+port partitions above or below it, which is 36% of the M3 and M5 tracks. Its
+left side holds the configuration bus, reset and scan pins, and its clock pin is
+at the middle of its top side, under the channel between the two upper port
+partitions.
+
+Crossbar bit slices
+-------------------
+
+The four copies mirror each other, so bit b of the north-west and south-west
+copies lies on one vertical line and bit b of the other two on its mirror about
+the die's vertical centre line. On its bottom side a port partition orders its
+crossbar pins by bit from the inner corner outwards. The control group (valid,
+mask, last, stream, retire, credits) is nearest the corner, then data bits 0 to
+255, with the four pins of one bit (both inputs, both feedthroughs) side by
+side. The crossbar mirrors this order. Its slice for bit b in the west half lies
+under the pins of bit b and holds that bit of the holding queues and granted
+data registers of the four western inputs and that bit's multiplexer and output
+register for the four western outputs. The east half is the mirror. Each output
+multiplexer takes four inputs from its own slice and four from the mirror slice,
+which gives the 2,104 wires across the centre line. The allocators and retire
+logic sit in the centre, next to the control groups.
+
+Macros
+------
+
+The eight macros of a port partition (8.36 x 33.6 um, signal pins on M4 along
+one long side, obstruction up to M4) sit in a block of two rows against the
+inner (right, in R0) side, the array input's four in the upper row and the local
+input's four in the lower row. In each row the macros are paired MY then R0, so
+the pin sides of a pair face a shared channel of about 6 um that holds their
+falling-edge input registers and the read data register. The block is about 50
+x 72 um and leaves the standard-cell area in one piece. The lower row is nearest
+the crossbar pins at the inner corner. Only flips are used.
+
+Hold repair on partition-to-partition paths is done inside the receiving
+partition, so the 12 um channels carry wires and few cells. Placement keeps
+whitespace near the SRAM inputs and the partition edges for the ECO.
+
+Clock tree
+==========
+
+``core_clk`` enters at the middle of the west edge and runs to the die centre,
+where the top tree fans out to the five partition clock pins and to the edge
+band registers around the perimeter. The port partitions' clock pins are at their
+inner corners and the crossbar's at the middle of its top side, so all five lie
+at the ends of the vertical channel between the port partitions, within about 60
+um of the die centre. Each partition builds its own tree. The top balances its
+leaves to the insertion delays in the partitions' timing views and pads the
+partition branches to match the edge band, whose corners are its latest leaves.
+
+Edge band registers are kept within 30 ps of the mean clock arrival, because the
+die port budgets count from it. Clock slew at register pins stays within 60 ps at
+the typical corner. Each clock gate sits at the root of the group it drives.
+SRAM clock pins are joined to the gated tree of their input after the tree is
+built. The falling-edge registers in the SRAM wrapper are falling-edge flops on
+the same tree, with no inverted branch. ``apb_pclk`` enters beside ``core_clk``
+and has a small tree in the west region. Shift mode uses the same pins and trees.
+
+Power grid and IR drop
+======================
+
+Each partition has M1 and M2 rails, M5 and M6 straps, and supply pins on M6. The
+M5 straps pass over the macros and drop onto their M4 supply stripes. The top
+has the same rails and straps in its own regions, M7 straps joined to the
+partitions' M6 pins, and an M8 and M9 mesh fed from the bump array, which is
+given to sign-off as the power sources.
+
+The static IR-drop limit of 3% per rail is shared between the levels, because
+their drops add: 2% in the top and 1% in each partition. Each SRAM is counted at
+3 mW, so the eight macros of a port partition draw 24 mW and all 32 draw 96 mW.
+Cell power comes from the activity of the workload simulation. Strap pitches are
+set by the first IR analysis.
+
+Scan
+====
+
+Scan is full scan with mux-D flops swapped in after the floorplan and stitched
+by location after the first global placement. A chain stays in one clock domain
+and one edge, is at most about 800 flops long, and never ends on a
+synchronizer's first stage. Each partition has its own ``scan_in`` and
+``scan_out`` ports, which the top routes to the die pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Die pins
+     - Flops (estimate)
+     - Flops per chain
+   * - ``mtr_port``
+     - 16
+     - ``scan_in[16e+15:16e]`` for edge e
+     - about 11,300
+     - 640 on one falling-edge chain (the SRAM input registers), about 710 on
+       each of 15 rising-edge chains
+   * - ``mtr_crossbar``
+     - 32
+     - ``scan_in[95:64]``
+     - about 19,900
+     - about 620
+   * - ``dodger_mtr``
+     - 8
+     - ``scan_in[103:96]``
+     - about 4,800
+     - about 670 on each of 7 ``core_clk`` chains, about 100 on one ``apb_pclk``
+       chain
+
+``scan_out`` uses the same bits. The top's chains run along the edge band.
+
+Timing budgets
+==============
+
+Logic depth
+-----------
+
+At 680 ps, 20 ps of setup uncertainty, 5% OCV (about 34 ps), about 55 ps of clock
+to output and 25 ps of setup leave about 545 ps. At about 29 ps per LVT stage at
+SS, with about a fifth of the cycle for wire and fanout, this is at most about
+14 LVT logic levels between flops. Two one-cycle loops set the clock. The read
+scheduler's pick (the registered flags of up to eight branches, a round robin
+over ``STREAMS``, the counter update) and the crossbar's allocation (eight-way
+round robin over the heads and retire) are each about 12 levels.
+
+Two paths are half a cycle (340 ps) long. The SRAM write inputs go from rising
+edge registers to the wrapper's falling-edge registers with no logic between.
+The read address is selected from the read pointers by the pick registered at
+edge 4 and must reach the wrapper by edge 4.5, so that selection is limited to
+about 5 levels.
+
+Partition budgets
+-----------------
+
+The die port budgets (array 270 ps, local 440 ps, APB 5 ns, in and out, counted
+from the mean clock arrival) are met in the edge band, where each bit is
+registered next to its pin. That leaves 390 ps inside the router for an array
+port bit and 220 ps for a local port bit, after 20 ps of uncertainty.
+
+All partition pins are registered except the two feedthroughs of the port
+partition. A transfer from register to register has 660 ps after the setup
+uncertainty, and the partition constraints give each level its share, counted
+from the mean clock arrival with minimum delays of 0. The shares rest on these
+figures at SS: a buffered wire on M4 or M5 at about 0.65 ps per um, about 55 ps
+of clock to output, 25 ps of setup and 25 ps for a port buffer. The longest
+wires are a corner turn (up to 280 um, 182 ps), a channel crossing (12 um, up to
+100 um for pins that enter a side of the crossbar, 65 ps), a feedthrough inside
+the port partition (up to 230 um, 150 ps) and the configuration bus from the west
+region to the farthest partition (up to 350 um, 228 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Transfer
+     - Shares (need / budget)
+     - Partition delays
+   * - Edge band register to port input register, through the corner turn
+       (inbound flit, edges 1 to 2)
+     - top 237 / 400, port 70 / 260
+     - port input 400 ps
+   * - Port output register to edge band register (upstream credit, edges 10
+       to 11)
+     - port 100 / 260, top 207 / 400
+     - port output 400 ps
+   * - Port to crossbar (edges 6 to 7) and crossbar to port (retires, credit
+       broadcast)
+     - source 100 / 280, channel 65 / 100, receiver 70 / 280
+     - output 380 ps, input 380 ps at both levels
+   * - Outbound flit: crossbar output register, port feedthrough, edge band
+       register (edges 9 to 10)
+     - crossbar 100 / 150, channel 65 / 100, port 150 / 190, top 207 / 220
+     - crossbar output 510 ps, port feedthrough input 250 ps and output 220 ps
+   * - Returned credit: edge band register, port feedthrough, crossbar input
+       register (edges 1 to 2)
+     - top 237 / 250, port 150 / 190, channel 65 / 100, crossbar 70 / 120
+     - port feedthrough input 250 ps and output 220 ps, crossbar input 540 ps
+   * - Top configuration and reset registers to partition registers, and back
+     - top 283 / 400, partition 70 / 260
+     - input 400 ps, output 400 ps at both partitions
+
+A registered input delay is 660 ps less the receiving share, and an output delay
+660 ps less the launching share. The feedthrough's own budget is 190 ps from pin
+to pin (680 - 20 - 250 - 220). The outbound flit is the tightest transfer (557
+of 660 ps at the longest corner turn) and the returned credit the next. Each
+level sees only its own share of these two, so flat timing across the hierarchy
+covers them. Scan ports have 300 ps at the partitions and 100 ps at the die
+pins. ``scan_en`` and ``scan_mode`` have the configuration budget of 400 ps, so
+that a flow that leaves them free still times them.
+
+Crossings and exceptions
+------------------------
+
+The APB request, the acknowledge, the core-ready status and the held address,
+data and response buses cross between ``apb_pclk`` and ``core_clk``. Each
+crossing path has a maximum delay of 680 ps without clock latency and no hold
+check. The held buses are stable for at least two cycles of the receiving clock
+before they are used, because they are read only after the synchronized request
+or acknowledge. ``core_rst_n`` and ``apb_presetn`` have the same bound to their
+synchronizers. No multicycle path is planned. Every exception has its reason
+written beside it in the constraints.
+
+Cells and hold
+--------------
+
+SLVT cells are at most 28% of the cells of each level. Synthesis and repair use
+RVT and LVT first, and SLVT only where a path needs it (about 23 ps per stage at
+SS against 29 ps in LVT). A project script measures the share at each level.
+
+Hold buffers stay under 7% of the cell area of each level. The SRAM inputs need
+about 55 ps of hold and get half a cycle from the falling-edge launch. The
+largest group at risk is the 2,168 inbound die-port bits, whose minimum input
+delay is 0 ps. One hold buffer on each (about 0.07 um2) would cost about 160 um2,
+near 6% of the top's estimated 2,800 um2 of cells. The edge band clock is
+therefore balanced to the mean arrival, and the pin-to-register wire is kept as
+delay, before any buffer is added.
+
+ECO plan
+========
+
+A0 tapes out at 6 ps of hold uncertainty and 110 ps of maximum transition. B0
+takes the revised fast-corner and slew guidance, 10 ps of hold uncertainty at SS
+and FF and 80 ps of maximum transition, and is built by scripts from A0's routed
+databases. The frozen design's RTL and scripts stay as they are, so that its
+databases can be rebuilt. No RTL change is planned for B0, and its sign-off
+configuration has the same limits with a table of the frozen items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - B0
+   * - Clock trees, macros, partition outlines, pins
+     - frozen
+   * - Cells added or resized
+     - at most 4% of the level's instances
+   * - Existing cells moved
+     - at most 2%
+   * - Setup
+     - stays met
+   * - Logic
+     - proved equivalent to the frozen RTL
+
+The ECO runs per level, the port and crossbar partitions first and the top last
+on their new views, with pins unchanged. Each level resizes first, then adds
+buffers for transition and delay cells for hold, legalizes only the new and
+resized cells and the ones they displace, and routes incrementally. Hold on
+partition-to-partition paths is repaired inside the receiving partition. A0 is
+prepared for this. Its placement leaves whitespace near the SRAM inputs and the
+partition edges, and its repair targets 100 ps of transition and 2 ps of extra
+hold margin. The nets between 80 and 100 ps and the hold paths that need the
+extra 2 ps are counted on A0's routed databases before the ECO runs. If they
+exceed the budget, A0's repair margins are raised instead of the ECO's budget.
+The ECO reports its added, resized and moved instances for each level.
