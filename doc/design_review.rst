@@ -6,8 +6,9 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Findings 1 to 10 come
 from that review. Cases 11 to 14 come from a second review of the plan and held
 for it. Each row gives the failing case, its severity, the fix now in the
-specification or the reason for none, and the test or run that covers it.
-Entries marked planned do not exist yet.
+specification or the reason for none, and the test or run that covers it. The
+counterexamples of the protocol models are covered by bench runs in the rows
+they belong to. Entries marked planned do not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -27,17 +28,24 @@ Entries marked planned do not exist yet.
      - The downstream credit check moved to the read scheduler's pick, with a
        counter per stream and branch. A queued flit has credit on every branch
        and waits only for arbitration.
-     - bench run test=stalled_branch (planned), model runs model=message and
-       model=pipeline (planned), bench assertion that a granted branch held a
-       credit (planned)
+     - protocol models (``make model``), both passing. Bench run
+       test=stalled_branch (planned): stream A of one input forks to outputs 0
+       and 1, stream B goes to output 1, and the receiver on output 0 never
+       returns a credit. A stops once its counter for output 0 is 0, and B keeps
+       one flit per cycle, and keeps draining when another input requests
+       output 1 every cycle. Bench assertion that a granted branch held a
+       credit (planned), shown live by run test=credit_assertion (planned),
+       which loads B's counter with 2, forces a third pick and expects the
+       assertion to fire.
    * - 2
      - About 17,000 scan flops (6,250 um2) in a crossbar of 150 x 55 um with room
        for 4,950 um2 of cells at 60%, and about 2,100 wires across its centre
        line against about 1,850 tracks.
      - high
-     - The counters moved to the port partitions. The crossbar is planned at 130
-       x 95 um, set by its centre-line wires and its pin rows, and the die at
-       about 345 um.
+     - The counters moved to the port partitions. The crossbar's height is set
+       by its centre-line wires (94.5 um) and its width by its cells at 60%,
+       which gives 228.9 x 94.5 um and a die of 412.6 um with the trial
+       netlists.
      - synthesis run level=mtr_crossbar with its flop count, global route run
        level=mtr_crossbar at its outline (planned)
    * - 3
@@ -47,8 +55,12 @@ Entries marked planned do not exist yet.
      - high
      - A flit for a full region is dropped and counted in ``OVERFLOWED``, never
        written. The specification gives the recovery sequence after a core
-       reset.
-     - bench runs test=core_reset_recovery and test=overcredit (planned)
+       reset, with waits for the links to be quiet.
+     - bench runs test=core_reset_recovery and test=overcredit (planned). Bench
+       run test=recovery_link_race (planned): link buffer stages on the output,
+       the neighbour reset while a flit of the stream is on the link, and the
+       recovery's waits kept. No stale flit may be accepted and no counter may
+       exceed its downstream region size.
    * - 4
      - Port 4 is disabled with three flits in the holding queue and credits
        still owed. Retires and returned credits reach registers behind the
@@ -119,7 +131,12 @@ Entries marked planned do not exist yet.
      - Per-stream flush. With ``CONTROL.flush`` set and the stream disabled, its
        unread flits are discarded without downstream credits and credited
        upstream, and the stream becomes empty.
-     - bench run test=recovery_flush (planned)
+     - bench run test=recovery_flush (planned): stream A forks to outputs 0
+       and 1 with regions of 2, the receiver on output 0 holds both credits, a
+       third flit waits unread, and that neighbour resets. With the flush the
+       third flit appears on no output, its credit returns, ``STATUS.empty``
+       reads 1, and after the recovery new flits arrive in order on both
+       outputs.
    * - 12
      - A stream is empty here while its 24 flits still fill a stalled downstream
        region. Its pair is given to a stream of another input loaded with 24
@@ -130,7 +147,12 @@ Entries marked planned do not exist yet.
        reuses a pair or rewrites counters only when every branch counter of the
        old stream is back at its loaded size.
      - bench run test=pair_reuse (planned), which moves a pair under a stalled
-       receiver
+       receiver. Bench run test=early_rewrite (planned): one flit of a stream
+       forked to two outputs retires and is credited upstream while its copies
+       are still downstream, the counters are rewritten as soon as the stream
+       reads empty, and the downstream router drops a later flit in
+       ``OVERFLOWED``. Every other run waits until each ``CREDIT`` word is back
+       at its loaded size.
    * - 13
      - A flit reaches a disabled, idle port whose gate is closed. The gated
        registers miss it, and either stale register contents are forwarded as

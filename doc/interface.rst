@@ -7,7 +7,7 @@ ports. Each stream port is a valid/credit stream of 256-bit flits with a 6-bit
 stream ID and a last flag, one flit per cycle in each direction, on
 ``core_clk``. Each data and credit bit of a stream port is registered next to
 its pin, with no logic between pin and register. The design behind the ports is
-described in the specification (``specification.rst``).
+described in the specification.
 
 Die ports
 =========
@@ -36,7 +36,8 @@ Die ports
      - in
      - 1
      -
-     - APB clock, 100 MHz, asynchronous to ``core_clk``.
+     - APB clock, 100 MHz, asynchronous to ``core_clk`` and never faster than
+       it.
    * - ``apb_presetn``
      - in
      - 1
@@ -489,8 +490,9 @@ Refused writes
 Configuration rules
 ===================
 
-The hardware does not check the rules below. Software keeps them, and the
-testbench configures only within them.
+The hardware does not check the rules below. Software keeps them. The testbench
+configures within them, except in runs that break one on purpose to show its
+outcome.
 
 #. Regions of the streams of one input that have a nonzero fork mask do not
    overlap.
@@ -502,9 +504,29 @@ testbench configures only within them.
    downstream stream at the receiver on output b, at most 128.
 #. A stream's table and counters are rewritten, and its (output, downstream
    stream) pairs are given to another stream, only after every branch counter
-   of the old stream is back at its loaded size. After a core reset of a
-   neighbour, the branches towards that neighbour are exempt once the recovery
-   sequence in the specification is complete.
+   of the old stream is back at its loaded size. Two counters are exempt,
+   because their credits will never return. The counter of a branch whose
+   receiver disabled the stream is rewritten under rule 5, and the counter of a
+   branch towards a neighbour that had a core reset is rewritten in that
+   neighbour's recovery. No other branch of the stream is rewritten in either
+   case.
+#. A stream that was disabled is enabled again only after its sender has
+   rewritten its counter for this input with ``TABLE.size``, because flits that
+   arrive while the stream is disabled are dropped without a credit. The sender
+   writes it only while the stream is disabled and empty at the sender and
+   here. The stream is therefore disabled at the sender before it is disabled
+   here, and enabled here before it is enabled at the sender.
+#. A counter is written, and a stream or port is enabled, only when the link
+   that carried the old traffic is quiet. At least L + 10 ``core_clk`` cycles
+   pass from the edge at which a read samples ``STATUS.empty`` at one end of the
+   link, or from the fall of ``core_rst_n`` at a neighbour, to the edge at which
+   the write takes effect at the other end. L is the number of buffer stages in
+   each direction of the link. A read ends at least 20 ns after it samples, so
+   for L up to 19 a write that starts after the read has ended keeps this rule.
+#. After a core reset of a router, every stream through it is restarted in the
+   order of the recovery sequence in the specification, section Recovery after
+   a core reset. Flushed streams are stopped from the tile that sends them, and
+   streams are enabled again from downstream to upstream.
 
 Resets
 ======
@@ -568,8 +590,8 @@ Where requests meet
      - Both apply, and the counter does not change.
    * - A software write to a ``CREDIT`` word and a returned credit on the same
        counter in one cycle.
-     - The written value wins and the credit is lost. Rule 4 ensures that no
-       credit is outstanding when the write is allowed. A flit cannot be taken
+     - The written value wins and the credit is lost. Rules 4 and 6 ensure that
+       no credit is outstanding when the write is allowed. A flit cannot be taken
        in that cycle, because the stream is empty.
    * - An APB write to a stream's words while the stream receives flits.
      - ``TABLE`` and ``CREDIT`` writes are refused while the stream is enabled
@@ -629,4 +651,5 @@ Where requests meet
        ``out_credit_stream``. A credit that matches no stream is ignored.
    * - A flush set while flits of the stream are in the crossbar.
      - Those flits keep their branches and are sent. Only flits still unread
-       are discarded.
+       are discarded. A discarded flit returns its upstream credit after the
+       credits of the flits accepted before it.

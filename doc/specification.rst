@@ -10,8 +10,7 @@ accelerator. It has eight ports, the four array links to the neighbouring
 routers and the local ports of the four tiles of its quad. Each port carries a
 valid/credit stream of 256-bit flits with a 6-bit stream ID and a last flag, one
 flit per cycle in each direction. The ports, the registers and the outcome of
-the collisions at them are specified in the interface specification
-(``interface.rst``).
+the collisions at them are specified in the interface specification.
 
 Multicast trees are built offline as minimal spanning trees, so a flit is copied
 only where its tree branches. The router looks up each inbound stream in the
@@ -188,21 +187,37 @@ left in branch b's downstream region. Software loads it with that region's size.
 A stream is eligible when its unread count is nonzero, a holding-queue credit is
 free, and the counters of all branches in its fork mask are nonzero. The stream
 enable does not matter here, so a disabled stream drains what it accepted. The
-scheduler picks one eligible stream per cycle in round-robin order. Each counter
-has registered "nonzero" and "greater than one" flags, computed from the
-counter's next value, so that eligibility in the next cycle does not wait for an
-adder.
+scheduler picks one eligible stream per cycle in round-robin order, and after a
+pick of stream s the order starts at s+1 (modulo ``STREAMS``). A pick takes one
+credit from every branch in the fork mask at once, so a flit that leaves the
+SRAM holds space on all its branches and waits only for arbitration. A pick and
+a returned credit on one counter in one cycle both apply, and the counter does
+not change.
+
+Eligibility reads registered values only. Each counter has registered "nonzero"
+and "greater than one" flags, computed from the counter's next value, so that
+eligibility in the next cycle does not wait for an adder. A pick registered at
+edge n is seen by the eligibility at edge n+1, and a returned credit that reaches
+its counter at edge 5 can be used by the pick at edge 6.
 
 A stream with ``CONTROL.flush`` set and ``CONTROL.enable`` clear is eligible with
 a nonzero unread count and a free holding-queue credit, without a downstream
 credit check. Its flits go on with fork mask 0 and take no branch credit. Such a
-flit retires at the head of the holding queue without a grant and returns its
-upstream credit as usual.
+flit retires when it reaches the head of the holding queue, without a grant and
+behind the flits ahead of it. It returns its holding-queue credit and its
+upstream credit as usual, so the retire FIFO stays in step with the queue.
 
 A returned credit for output o and downstream stream d increments counter
 ``[s][o]`` of every stream s, enabled or not, whose fork mask holds bit o and
-whose downstream stream ID is d. The configuration rules in the interface
+whose downstream stream ID is d. Credits of a stream are therefore conserved
+through disable, drain and flush. The configuration rules in the interface
 specification allow at most one such stream in the router.
+
+A stream's occupancy counts each accepted flit until its upstream credit is
+registered. A stream with occupancy 0 (``STATUS.empty``) has nothing in the SRAM,
+the read pipeline, the holding queue or the retire FIFO. Its copies can still be
+on the output links or in the downstream regions, so empty does not mean that
+its branch counters are back at their loaded sizes.
 
 Holding queue and allocation
 ----------------------------
@@ -211,12 +226,15 @@ The holding queue of each input is a FIFO of ``QUEUE_DEPTH`` entries, each with
 256 data bits, the downstream stream ID, the last flag and the remaining mask
 (271 bits). Only the head is offered to the allocators, which keeps each stream
 in order on each branch. Each output has a round-robin arbiter over the eight
-inputs that request it (head valid and remaining mask bit set). One head can be
-granted by any subset of outputs in one cycle. The granted bits are cleared from
-the remaining mask, and the head retires when the mask is empty. A head with
-mask 0 (a flushed flit) retires at once. Because a queued flit already holds
-a credit on each of its branches, allocation is arbitration alone and takes one
-cycle, so streams are sent back to back.
+inputs that request it (head valid and remaining mask bit set). Its order moves
+past an input only when it grants that input, so an output with a single
+requester grants it at once, and a head waits at most one cycle for each other
+input that requests the same output (at most 7). One head can be granted by any
+subset of outputs in one cycle. The granted bits are cleared from the remaining
+mask, and the head retires when the mask is empty. A head with mask 0 (a flushed
+flit) retires at once. Because a queued flit already holds a credit on each of
+its branches, allocation is arbitration alone and takes one cycle, so streams
+are sent back to back.
 
 The read scheduler holds ``QUEUE_DEPTH`` holding-queue credits per input. A pick
 registered at edge 4 takes one. With no contention its flit retires at edge 8,
@@ -225,8 +243,27 @@ counter at edge 10, which the pick at edge 11 can use. A credit is therefore out
 for the picks at edges 4 to 10, which is seven picks, and a depth of 7 sustains
 one flit per cycle from one input. The queue cannot overflow, because it holds
 no more flits than there are credits, and the crossbar has no backpressure
-towards the port. The retire FIFO of the upstream credit return holds at most
-one entry per outstanding holding-queue credit, so its depth is also 7.
+towards the port. The retire FIFO of the upstream credit return holds one entry
+per outstanding holding-queue credit, flushed flits included, so it is exactly
+as deep as the queue (``QUEUE_DEPTH``) and cannot overflow either.
+
+No bypasses
+-----------
+
+The pipeline forwards no value around a register. Three cases are safe without
+one.
+
+* The accept decision at edge 3 reads the registered occupancy. A slot freed by
+  an upstream credit at edge 10 is never needed by a flit at edges 1 to 3,
+  because the sender could not have sent that flit before it saw the credit. A
+  full region is therefore reached only when the sender's counter is wrong, and
+  the flit is dropped and counted in ``OVERFLOWED``.
+* The pick at edge 4 may select the stream whose flit was counted at edge 3. That
+  flit is written at edge 4 and read at edge 5, and a read never meets the write
+  address of the same edge, because the slot being read stays occupied (see
+  Memories).
+* A holding-queue entry written at edge 7 can be granted at edge 8, with no
+  extra stage.
 
 Credit loop and region size
 ---------------------------
@@ -285,6 +322,72 @@ these are registered at both ends. Address bit 13 (input number divided by 4)
 tells a port partition whether the access is for its array input (0) or its
 local input (1).
 
+Restarting a stream
+-------------------
+
+Flits that reach a disabled stream are dropped without a credit, so while a
+stream is disabled its sender's counter falls short of the free space. Enabling
+a stream again therefore always rewrites the sender's counter for it with the
+stream's region size at this input. The sender can write that counter only
+while its own stream is disabled and empty, so a stream is stopped from its
+sender downwards and started again from its receivers upwards.
+
+#. Disable the stream at its sender and wait until ``STATUS.empty`` is set
+   there.
+#. Disable the stream here and wait until it is empty. A stream that cannot
+   drain, because a branch returns no credits, also gets its flush bit set, at
+   the sender as well as here.
+#. Wait until the link between them is quiet (below).
+#. Rewrite the sender's counter of the branch towards this input with
+   ``TABLE.size`` here. Rewrite this input's table and counters if they change.
+#. Enable the stream here, then at the sender.
+
+Only the counter of the branch towards the restarted input is rewritten. The
+sender's other branches are left to return to their loaded sizes by themselves.
+When the sender is itself a router, its own sender drops the stream's flits
+while it is disabled, so the stream is restarted in the same way on the whole
+path from the tile that sends it.
+
+Quiet links
+-----------
+
+Flits and credits of the old traffic can still be on a link when a stream reads
+empty. If a counter is written or a stream enabled before they land, a stale
+flit is accepted and its credit raises the rewritten counter, or a stale credit
+does. With L buffer stages on the link in each direction, the last of them lands
+as below. Edges are counted from the edge at which the read samples ``STATUS``,
+or from the fall of the reset router's ``core_rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 22 24
+
+   * - Old traffic
+     - Counted from
+     - Lands by
+     - Before
+   * - Flits from the sender
+     - empty at the sender
+     - edge L + 3, judged at the receiver's input
+     - the stream or port is enabled at the receiver
+   * - Upstream credits from the receiver
+     - empty at the receiver
+     - edge L + 6, at the sender's counter
+     - the sender's counter is written
+   * - Credits from a router in core reset
+     - fall of its ``core_rst_n``
+     - edge L + 8, at the sender's counter
+     - the sender's counter is written
+
+Software therefore lets at least L + 10 ``core_clk`` cycles pass between those
+edges and the edge at which the write takes effect. A read ends at least 20 ns
+after the edge at which it samples, because its answer crosses a two-flop
+synchronizer into the APB domain and is registered there at 100 MHz. That is 29
+``core_clk`` cycles, so for links of up to 19 stages a write that starts after
+the read has ended keeps this rule. In a recovery the third case is covered
+the same way, because the sender's counter is written only after an access to
+the reset router has succeeded.
+
 Clocks, resets and modes
 ========================
 
@@ -321,8 +424,9 @@ gated flop.
 
 A core reset clears the tables, regions, counters, enables, queues and buffers
 of the core domain. From the assertion until the reset has been released in all
-partitions, the edge band holds all inbound valids and outbound credits at 0, so no inbound flit is taken and no credit leaves the router. Returned
-downstream credits are ignored. The APB slave sees the core as not ready through
+partitions, the edge band holds all inbound valids and outbound credits at 0, so
+no inbound flit is taken and no credit leaves the router. Returned downstream
+credits are ignored. The APB slave sees the core as not ready through
 a synchronized status and refuses accesses that need the core domain. The
 interface specification gives the windows at the pins.
 
@@ -345,38 +449,44 @@ and does not execute it.
 Recovery after a core reset
 ---------------------------
 
-After router R had a core reset alone, software restores the trees through R in
-the steps below. U is a neighbour that feeds a stream S into R, and D is a
-neighbour that R feeds.
+After router R had a core reset alone, every stream through R is restarted as
+under Restarting a stream. U is a neighbour that feeds a stream S into R, and D
+is a neighbour that R feeds.
 
-#. At U, disable S and set its flush bit (``CONTROL`` = flush 1, enable 0). The
-   flits of S in U's SRAM would wait for credits that R will not return. The
-   flush discards them, returns their upstream credits, and lets S become empty
-   without a downstream credit. The flush acts on all branches of S, so the
-   whole tree of S is restarted.
-#. At U, wait until ``STATUS.empty`` of S is set.
+#. The tile that sends S stops it. Then each router on the path of S from that
+   tile to U, in order, disables S and sets its flush bit (``CONTROL`` = flush 1,
+   enable 0). The flits of S in U's SRAM would wait for credits that R will not
+   return, and those further up would wait for U. The flush discards them,
+   returns their upstream credits, and lets S become empty without a downstream
+   credit. It acts on all branches of S, so the whole tree of S is restarted.
+#. Wait until ``STATUS.empty`` of S is set at each of these routers.
 #. At D, disable the streams that R fed and wait until each is empty, so that
    D returns no more credits for flits sent before the reset. Credits that
    reach R before its tables are written match no stream and are ignored.
 #. At R, wait until an APB access succeeds, then write each stream's ``TABLE``
    and its ``CREDIT`` words (each branch's downstream region size).
-#. At U, rewrite the ``CREDIT`` word of the branch towards R with R's region
-   size for S. Other branches of S may be rewritten only when their counters
-   are back at their loaded sizes (rule 2 below).
+#. At U, rewrite only the ``CREDIT`` word of the branch of S towards R, with
+   R's region size for S. Each router further up rewrites the counter of its
+   branch towards the next router on the path. The other branches of S are not
+   rewritten. Their receivers keep the flits already sent and return the
+   credits, and a counter written before they are back over-credits the branch.
 #. Enable from downstream to upstream: the streams at D, then the streams and
    ports at R (``CONTROL.enable``, ``PORT_CONTROL.enable``), then S at U with its
-   flush bit cleared.
+   flush bit cleared, and on along the path to the tile.
 
-Four rules make this sequence and any reconfiguration safe.
+Each counter write and each enable in steps 4 to 6 keeps the waits under Quiet
+links. Four rules make this sequence and any reconfiguration safe.
 
 #. Per-stream flush. A disabled stream with its flush bit set drains without
    downstream credits, as described under the read scheduler.
 #. An (output, downstream stream) pair, or a stream's table and counters, may be
    reused or rewritten only after every branch counter of the old stream has
    returned to its downstream region size. The hardware cannot see that size,
-   so software keeps this rule. A branch whose neighbour was reset is exempt once
-   that neighbour's recovery is complete, because its credits will never
-   return.
+   so software keeps this rule. Two counters are exempt, because their credits
+   will never return. One is the counter of a branch whose receiver disabled the
+   stream, which is rewritten as under Restarting a stream. The other is the
+   counter of a branch towards a neighbour that had a core reset, which is
+   rewritten in its recovery.
 #. A disabled port drops and counts inbound flits on the ungated clock before
    any count changes. Flits accepted earlier keep the port's clock gate open
    until they are credited. The port enable that decides a flit's acceptance is
@@ -385,6 +495,9 @@ Four rules make this sequence and any reconfiguration safe.
 #. Returned credits match disabled streams too, and the uniqueness rule covers
    every stream with a nonzero fork mask, enabled or not. Software clears the
    old stream's fork mask before another stream takes its pair.
+
+The configuration rules in the interface specification state these rules for
+software.
 
 Modes
 -----
@@ -409,9 +522,11 @@ Modes
      - Held open by ``scan_en``.
 
 In shift mode ``scan_mode`` takes both resets straight from their pins instead
-of from the synchronizers, so the synchronizer flops shift like any other flop.
-Both reset pins are held high while shifting. Setup uncertainty is 20 ps in
-both modes. Hold uncertainty is 6 ps for A0 and 10 ps for B0, at SS and FF.
+of from the synchronizers, so no scan flop depends on a synchronizer. The 12
+synchronizer flops of the top have an asynchronous reset and no scan twin, and
+stay out of the chains. Both reset pins are held high while shifting. Setup
+uncertainty is 20 ps in both modes. Hold uncertainty is 6 ps for A0 and 10 ps
+for B0, at SS and FF.
 
 Clock gating
 ------------
@@ -450,6 +565,60 @@ credit leaves, at least five cycles after the read. Regions of different streams
 do not overlap (a configuration rule), so a read of one stream and a write of
 another do not meet on one address.
 
+Protocol models
+===============
+
+The credit and allocation protocol was model-checked in Murphi before its RTL
+was written. ``make model`` runs both models with the explicit-state checker
+rumur, outside CI, and fails on any error or a missing tool. Both use one input
+with two streams at the smallest size at which requests collide. Stream A forks
+to outputs 0 and 1 and stream B goes to output 1, so the two meet at the read
+scheduler, in the holding queue and on output 1. Every region, every downstream
+region and the holding queue hold 2 flits. Both models pass all their checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 30 26
+
+   * - Model
+     - Contents
+     - Checks
+     - Left out
+   * - Message model
+     - An upstream sender, the input's regions, pointers and counts, the read
+       scheduler with a counter per stream and branch, the holding queue with
+       its credits and retire FIFO, and a receiver per branch. Flits, retires
+       and credits in flight are messages, and a message that its receiver
+       does not expect is an error. Software disables, flushes and restarts A,
+       and the neighbour on output 0 can have a core reset at any time.
+     - Ownership (a slot is held exactly while its flit is uncredited, and the
+       credits of each loop are conserved), data and order on every branch,
+       the empty status, and deadlock as the invariant that a waiting flit
+       always has a next step.
+     - A core reset of the upstream sender, disable and flush of B, and a reset
+       of the neighbour on output 1. With them the state count passed 15
+       million within five minutes.
+   * - Pipeline model
+     - One rule per rising edge of ``core_clk``, edges 3 to 10 of the pipeline
+       table, with registered counters, unread counts and queue credits and no
+       stall or bypass beyond those of this specification. A second input
+       requests output 1 in any cycle, and the receiver on output 0 can be set
+       never to return a credit.
+     - As above, and that a granted branch held a credit, the queue never
+       overflows, no read meets the write address of its edge, a head waits at
+       most one cycle for one other input, B always drains while A's branch on
+       output 0 is stalled, and the router drains unless a receiver stalls.
+     - Disable, flush and reset, another input on output 0, edges 1, 2 and 11
+       (folded into the sender), and credits that wait longer than one register
+       on their way back.
+
+The full rate with a queue depth of 7 is derived under Holding queue and
+allocation, not checked. The upstream sender's own reset is argued from
+symmetry with the downstream case under Quiet links, not checked. The notes kept
+with the models give their state counts and the faulty copies on which each
+check was seen to fail. Each counterexample that the models produced is
+reproduced by a bench run in the design review table.
+
 Floorplan
 =========
 
@@ -467,59 +636,66 @@ repeaters). Channels between facing partitions are 12 um wide.
 
 ::
 
-   +------------------------ edge band 25 um -------------------------+
-   |   u_port_north (R0)   141.5 x 88   | 12 |  u_port_east (MY)      |
-   +------------------------------------+----+------------------------+
-   |                        12 um channel                             |
-   |  west region     |   u_crossbar  130 x 95    |  east region      |
-   |  82.5 x 95       |                           |  82.5 x 95        |
-   |                        12 um channel                             |
-   +------------------------------------+----+------------------------+
-   |   u_port_west (MX)                 | 12 |  u_port_south (R180)   |
-   +------------------------------------------------------------------+
+   +------------------------- edge band 25 um -------------------------+
+   |   u_port_north (R0)  174.4 x 121.2    | 12 |  u_port_east (MY)     |
+   +---------------------------------------+----+-----------------------+
+   |                          12 um channel                             |
+   |  west region   |   u_crossbar  228.9 x 94.5    |   east region     |
+   |  66.8 x 94.5   |                               |   66.8 x 94.5     |
+   |                          12 um channel                             |
+   +---------------------------------------+----+-----------------------+
+   |   u_port_west (MX)                    | 12 |  u_port_south (R180)  |
+   +--------------------------------------------------------------------+
 
-The sizes below use the estimates of the planning stage. The first synthesis
-replaces them, and the outline is fixed at RTL freeze.
+The floorplan scripts derive every size below from the synthesized netlist and
+print it in the floorplan log, so each synthesis replaces them. The figures
+given here come from trial netlists, in which the allocator, the read scheduler
+and the branch credit counters were simple stand-ins. The outline is fixed at
+RTL freeze. Cell areas are counted after the scan swap, without taps, and each
+SRAM counts with its outline of 8.36 x 33.6 um (280.9 um2).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 60
+   :widths: 20 18 62
 
    * - Item
      - Size
      - Derivation
    * - ``mtr_port``
-     - 141.5 x 88 um
-     - About 5,500 um2 of cells (scan flops 0.36 um2) and 8 x 281 um2 of SRAM at
-       63% give 12,300 um2. The width follows from the square die below, and the
-       outline starts at 62%.
+     - 174.4 x 121.2 um
+     - 10,870 um2 of cells (12,096 scan flops) and eight SRAMs (2,247 um2) at
+       63% need 20,820 um2 inside a core margin of 0.54 um. The die is square
+       when two port widths and a channel match two port heights, the crossbar
+       and two channels, so the width is about the height plus (94.5 + 12) / 2
+       = 53.25 um.
    * - ``mtr_crossbar`` height
-     - 95 um
+     - 94.5 um
      - 2,104 wires cross its vertical centre line (eight 263-bit buses) on M4
-       and M6, which give 20.8 + 15.6 = 36.4 tracks per um. At 65% use they need
-       89 um, and power straps bring this to 95 um.
+       and M6. Of their 20.8 + 15.6 tracks per um the M6 straps take 14% of M6,
+       which leaves 34.3. At 65% use the wires need 94.3 um, rounded up to the
+       0.27 um row.
    * - ``mtr_crossbar`` width
-     - 130 um
-     - Each port partition's 1,144 crossbar pins at 40% of the M3 and M5 tracks
-       (27.8 + 20.8 = 48.6 per um) fill 58.8 um. Two facing pin rows and the 12 um
-       channel between them give 130 um. About 7,000 um2 of cells start at 57%,
-       below the 60% target, because wires and pins set this outline.
+     - 228.9 um
+     - 12,769 um2 of cells (20,274 scan flops) at 60% in that height. Wires set
+       the height and cells the width.
    * - Edge band
      - 25 um
-     - A corner turn carries 542 wires on M4 and M6 (or M5 and M7), 36.4 tracks
+     - A corner turn carries 542 wires on M4 and M6 (or M5 and M7), 36.5 tracks
        per um, while M1 and M2 serve the edge registers. At 65% use this is
        22.9 um, and power straps bring it to 25 um.
+   * - Channels
+     - 12 um
+     - The partitions are snapped to the track lattice (below) towards the
+       narrower channel, which leaves 11.87 to 11.98 um.
    * - Die
-     - 345 x 345 um
-     - Width 25 + 141.5 + 12 + 141.5 + 25. Height 25 + 88 + 12 + 95 + 12 + 88 +
-       25. The partitions cover about half of the die.
+     - 412.6 x 412.6 um
+     - Width 25 + 174.4 + 12 + 174.4 + 25 = 410.7 um. Height 25 + 121.2 + 12 +
+       94.5 + 12 + 121.2 + 25 = 411.0 um. Rounded up to a multiple of 2.16 um.
+       The partitions cover 62% of the die.
 
-The planning estimates predate these additions to the pipeline: the seventh
-holding-queue entry and the granted data registers in the crossbar (about 4,500
-flops) and, in each port partition, the registered credit flags, the statistics
-counters and the partition input registers (about 1,800 flops). At the same cell
-area per flop, the crossbar would need about 130 x 116 um and the die about
-372 um. The first synthesis decides.
+Every level uses one set of routing tracks, with M3, M4 and M5 starting at
+0.012 um. The partitions stand at positions that keep their M3, M4 and M5 pins
+on the top's tracks in every orientation.
 
 .. list-table:: Measured sizes (filled in from the first synthesis)
    :header-rows: 1
@@ -558,71 +734,68 @@ Pins
 
 In the frame of the R0 copy, ``mtr_port`` has the pins below. Partitions route
 on M1 to M6, so pins on the top and bottom sides use the vertical layers M3 and
-M5, and pins on the left and right sides use the horizontal layers M4 and M6. No
-side uses more than 40% of a layer's tracks for pins, which is at most 11.1 pins
-per um on M3, 8.3 on M5, 8.3 on M4 and 6.2 on M6.
+M5, and pins on the left side the horizontal layer M4. Pins take at most 40% of
+the M3 and M5 tracks (a pitch of 0.0514 um) and 50% of the M4 tracks (0.096 um).
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 40 10 12 20
+   :widths: 22 42 10 10 16
 
    * - Side
      - Signals
      - Pins
      - Layers
-     - Span at 40%
-   * - top, outer end
-     - Array port: inbound flit, upstream credit, outbound flit, returned credit
-     - 542
-     - M3, M5
-     - 27.9 um
-   * - left, top end
-     - Local port, the same signals
-     - 542
-     - M4, M6
-     - 37.2 um
-   * - bottom, inner corner
-     - ``core_clk``
-     - 1
-     - M5
-     -
+     - Span
    * - bottom, from the inner corner outwards
      - Crossbar: flits to the crossbar, retires, credit broadcast, outbound
        flits and returned credits of the feedthroughs
      - 1,144
-     - M3, M5
+     - M5, M3
      - 58.8 um
    * - bottom, outer end
-     - Configuration bus, ``core_rst_n``, ``scan_en``, ``scan_mode``, 16 scan
-       inputs and outputs
-     - 117
-     - M3, M5
-     - 6 um, spread over 20 um
+     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_mode``, configuration
+       bus, 16 scan inputs and outputs
+     - 118
+     - M5, M3
+     - 6.1 um
+   * - top
+     - Array port: inbound flit, upstream credit, outbound flit, returned
+       credit, each pin over its partner among the crossbar pins
+     - 542
+     - as the partner
+     - over the crossbar pins
+   * - left, below the SRAM block
+     - Local port, the same signals, inbound and outbound bit by bit
+     - 542
+     - M4
+     - 52 um
    * - right
      - none
      - 0
      -
      -
 
-Both stream ports of a copy therefore sit at its outer corner. Each copy has one
-port on its own die edge and one that reaches it around a corner of the edge
-band: the north local port turns into the left side of ``u_port_north``, the
-east array link into the top of ``u_port_east``, the south local port into the
-right side of ``u_port_south`` and the west array link into the bottom of
-``u_port_west``. The die pins of each edge lie near the corner that its
-partition occupies, which keeps the corner turns short. The timing budgets
-allow up to 280 um.
+An array pin stands straight over the crossbar pin that carries the same bit,
+so the feedthroughs run straight across the partition. Each copy has one port on
+its own die edge and one that reaches it around a corner of the edge band: the
+north local port turns into the left side of ``u_port_north``, the east array
+link into the top of ``u_port_east``, the south local port into the right side
+of ``u_port_south`` and the west array link into the bottom of ``u_port_west``.
+On a straight link each die pin faces its partner. Round a corner the die pin
+nearest the die corner takes the partner farthest from the partition's corner,
+so the wires do not cross, and no corner turn is longer than about 130 um.
 
 Die pins on the north and south edges use M5 and M7, and those on the east and
-west edges use M4 and M6 (36.4 tracks per um either way). Each edge has 1,084
-stream pins, which fill 60 um at 50% of the tracks. The west edge also has the
-APB port, both clocks and resets at its middle, and the scan pins.
+west edges use M4 and M6, at 50% of the tracks (a pitch of 0.055 um). Each edge
+has 1,084 stream pins, which fill 60 um. The west edge also has the APB port,
+both clocks and resets and the scan pins at its middle.
 
-The crossbar has 2,288 pins on each of its top and bottom sides, from the two
-port partitions above or below it, which is 36% of the M3 and M5 tracks. Its
-left side holds the configuration bus, reset and scan pins, and its clock pin is
-at the middle of its top side, under the channel between the two upper port
-partitions.
+Each crossbar pin on its top and bottom sides stands at the position of its
+partner on the port copy above or below, so bit b of a port faces bit b of the
+crossbar. With the trial outlines all 2,288 pins of each side fall within it.
+A pin that falls beyond a corner enters the left or right side on M4, in the
+same order. The clock, reset, scan and configuration pins are at the middle of
+the crossbar's left side, facing the west region.
 
 Crossbar bit slices
 -------------------
@@ -644,14 +817,24 @@ logic sit in the centre, next to the control groups.
 Macros
 ------
 
-The eight macros of a port partition (8.36 x 33.6 um, signal pins on M4 along
-one long side, obstruction up to M4) sit in a block of two rows against the
-inner (right, in R0) side, the array input's four in the upper row and the local
-input's four in the lower row. In each row the macros are paired MY then R0, so
-the pin sides of a pair face a shared channel of about 6 um that holds their
-falling-edge input registers and the read data register. The block is about 50
-x 72 um and leaves the standard-cell area in one piece. The lower row is nearest
-the crossbar pins at the inner corner. Only flips are used.
+The eight macros of a port partition (signal pins on M4 along one long side,
+obstruction up to M4) form one block of two rows in the outer top corner of the
+R0 frame. The array input's four banks are in the upper row, nearer the array
+pins, and the local input's four in the lower row, bank 0 at the outer side. A
+column of four banks (134.4 um) would not fit the height. All macros are MY, so
+their pins face the inner side, with the read data end low, towards the
+crossbar pins. Only M6 runs horizontally over a macro, so in the corner the
+block stops no horizontal traffic. Lower on the left side it put the
+configuration and scan pins under it, left a dead-end strip beside it, and
+overflowed the global route.
+
+The block is 61.44 x 70.32 um, flush with the left and top row keep-outs of
+1.08 um. The channel at each pin edge is 7.0 um and holds the falling-edge
+input registers and the read data register. A strip of 3 um beside each pin
+edge is kept at most 50% dense for hold buffers. The rows are 3.12 um apart (a
+row pitch of 36.72 um), so that both start on a multiple of 2.16 um and the M4
+pins lie on the M4 tracks. The local pins stand on the left side below the
+block, where the local ingress and the configuration logic sit.
 
 Hold repair on partition-to-partition paths is done inside the receiving
 partition, so the 12 um channels carry wires and few cells. Placement keeps
@@ -660,14 +843,17 @@ whitespace near the SRAM inputs and the partition edges for the ECO.
 Clock tree
 ==========
 
-``core_clk`` enters at the middle of the west edge and runs to the die centre,
-where the top tree fans out to the five partition clock pins and to the edge
-band registers around the perimeter. The port partitions' clock pins are at their
-inner corners and the crossbar's at the middle of its top side, so all five lie
-at the ends of the vertical channel between the port partitions, within about 60
-um of the die centre. Each partition builds its own tree. The top balances its
-leaves to the insertion delays in the partitions' timing views and pads the
-partition branches to match the edge band, whose corners are its latest leaves.
+``core_clk`` enters at the middle of the west edge. Each partition has its clock
+pin with its configuration, reset and scan pins, at the outer end of a port
+partition's bottom side (R0 frame) and at the middle of the crossbar's left
+side. The clock pins of ``u_port_north``, ``u_port_west`` and ``u_crossbar``
+therefore face the west region, and those of ``u_port_east`` and
+``u_port_south`` the east region. The top tree feeds the first three from the
+west region, reaches the east region along the crossbar row, and drives the edge
+band registers around the perimeter. Each partition builds its own tree. The top
+balances its leaves to the insertion delays in the partitions' timing views and
+pads the partition branches to match the edge band, whose corners are its latest
+leaves.
 
 Edge band registers are kept within 30 ps of the mean clock arrival, because the
 die port budgets count from it. Clock slew at register pins stays within 60 ps at
@@ -680,11 +866,40 @@ and has a small tree in the west region. Shift mode uses the same pins and trees
 Power grid and IR drop
 ======================
 
-Each partition has M1 and M2 rails, M5 and M6 straps, and supply pins on M6. The
-M5 straps pass over the macros and drop onto their M4 supply stripes. The top
-has the same rails and straps in its own regions, M7 straps joined to the
-partitions' M6 pins, and an M8 and M9 mesh fed from the bump array, which is
-given to sign-off as the power sources.
+The router has one supply, ``VDD`` and ``VSS``. Each partition has M1 and M2
+rails, M5 and M6 straps, and supply pins on M6. The M5 straps pass over the
+macros and join their M4 supply stripes. The top has the same rails and straps
+in its own regions, M7 straps over the whole die joined to the partitions' M6
+pins, and an M8 and M9 mesh. The chip's bumps land on the M9 straps, and their
+positions are given to sign-off as the power sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Level
+     - Width
+     - Pitch of a pair
+   * - M1, M2 rails
+     - all
+     - 0.018 um
+     - every row
+   * - M5 straps
+     - all
+     - 0.12 um
+     - 5.4 um
+   * - M6 straps
+     - all
+     - 0.288 um
+     - 5.4 um
+   * - M7 straps
+     - top
+     - 0.544 um
+     - 10.8 um
+   * - M8 and M9 mesh
+     - top
+     - 1.6 um
+     - 21.6 um
 
 The static IR-drop limit of 3% per rail is shared between the levels, because
 their drops add: 2% in the top and 1% in each partition. Each SRAM is counted at
@@ -698,8 +913,9 @@ Scan
 Scan is full scan with mux-D flops swapped in after the floorplan and stitched
 by location after the first global placement. A chain stays in one clock domain
 and one edge, is at most about 800 flops long, and never ends on a
-synchronizer's first stage. Each partition has its own ``scan_in`` and
-``scan_out`` ports, which the top routes to the die pins.
+synchronizer's first stage. The synchronizers have no scan twin and are left
+out. Each partition has its own ``scan_in`` and ``scan_out`` ports, which the top
+routes to the die pins. The flop counts below are those of the trial netlists.
 
 .. list-table::
    :header-rows: 1
@@ -707,25 +923,25 @@ synchronizer's first stage. Each partition has its own ``scan_in`` and
    * - Level
      - Chains
      - Die pins
-     - Flops (estimate)
+     - Scan flops
      - Flops per chain
    * - ``mtr_port``
      - 16
      - ``scan_in[16e+15:16e]`` for edge e
-     - about 11,300
-     - 640 on one falling-edge chain (the SRAM input registers), about 710 on
-       each of 15 rising-edge chains
+     - 12,096
+     - 640 on one falling-edge chain (the SRAM input registers), 764 on each of
+       15 rising-edge chains
    * - ``mtr_crossbar``
      - 32
      - ``scan_in[95:64]``
-     - about 19,900
-     - about 620
+     - 20,274
+     - at most 634
    * - ``dodger_mtr``
      - 8
      - ``scan_in[103:96]``
-     - about 4,800
-     - about 670 on each of 7 ``core_clk`` chains, about 100 on one ``apb_pclk``
-       chain
+     - 4,968
+     - at most 700 on each of 7 ``core_clk`` chains, about 70 on one
+       ``apb_pclk`` chain
 
 ``scan_out`` uses the same bits. The top's chains run along the edge band.
 
@@ -761,51 +977,86 @@ All partition pins are registered except the two feedthroughs of the port
 partition. A transfer from register to register has 660 ps after the setup
 uncertainty, and the partition constraints give each level its share, counted
 from the mean clock arrival with minimum delays of 0. The shares rest on these
-figures at SS: a buffered wire on M4 or M5 at about 0.65 ps per um, about 55 ps
-of clock to output, 25 ps of setup and 25 ps for a port buffer. The longest
-wires are a corner turn (up to 280 um, 182 ps), a channel crossing (12 um, up to
-100 um for pins that enter a side of the crossbar, 65 ps), a feedthrough inside
-the port partition (up to 230 um, 150 ps) and the configuration bus from the west
-region to the farthest partition (up to 350 um, 228 ps).
+figures at SS: a buffered wire on M4 or M5 at about 0.65 ps per um (0.6 ps per
+um with LVT buffers, plus the 5% derate and detours), about 55 ps of clock to
+output, 25 ps of setup and 25 ps for a port buffer. The longest wires follow
+from the floorplan's pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 30 36
+   :widths: 60 20 20
+
+   * - Wire
+     - Length
+     - Delay
+   * - Corner turn, edge band register to the port partition's pins
+     - 130 um
+     - 85 ps
+   * - Channel crossing, pin to facing pin
+     - 12 um
+     - 10 ps
+   * - Array feedthrough in the port partition, straight across
+     - 121 um
+     - 79 ps
+   * - Local feedthrough in the port partition, bottom to the left side
+     - 295 um
+     - 192 ps
+   * - Register in a crossbar bit slice to its pin
+     - 160 um
+     - 104 ps
+   * - Configuration bus and reset, west region to the farthest partition pin
+     - 410 um
+     - 267 ps
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 34 32
 
    * - Transfer
-     - Shares (need / budget)
+     - Shares (need / budget, ps)
      - Partition delays
    * - Edge band register to port input register, through the corner turn
        (inbound flit, edges 1 to 2)
-     - top 237 / 400, port 70 / 260
+     - top 140 / 400, port 70 / 260
      - port input 400 ps
    * - Port output register to edge band register (upstream credit, edges 10
        to 11)
-     - port 100 / 260, top 207 / 400
+     - port 100 / 260, top 110 / 400
      - port output 400 ps
-   * - Port to crossbar (edges 6 to 7) and crossbar to port (retires, credit
-       broadcast)
-     - source 100 / 280, channel 65 / 100, receiver 70 / 280
-     - output 380 ps, input 380 ps at both levels
+   * - Port output register to crossbar holding queue (flit, edges 6 to 7)
+     - port 100 / 180, channel 10 / 100, crossbar 250 / 380
+     - port output 480 ps, crossbar input 280 ps
+   * - Crossbar register to port input register (retires, credit broadcast)
+     - crossbar 100 / 280, channel 10 / 100, port 70 / 280
+     - crossbar output 380 ps, port input 380 ps
    * - Outbound flit: crossbar output register, port feedthrough, edge band
        register (edges 9 to 10)
-     - crossbar 100 / 150, channel 65 / 100, port 150 / 190, top 207 / 220
-     - crossbar output 510 ps, port feedthrough input 250 ps and output 220 ps
+     - crossbar 184 / 250, channel 10 / 40, port 192 / 220, top 110 / 150
+     - crossbar output 410 ps, port feedthrough input 290 ps and output 150 ps
    * - Returned credit: edge band register, port feedthrough, crossbar input
        register (edges 1 to 2)
-     - top 237 / 250, port 150 / 190, channel 65 / 100, crossbar 70 / 120
-     - port feedthrough input 250 ps and output 220 ps, crossbar input 540 ps
+     - top 140 / 150, port 192 / 220, channel 10 / 40, crossbar 154 / 250
+     - port feedthrough input 150 ps and output 290 ps, crossbar input 410 ps
    * - Top configuration and reset registers to partition registers, and back
-     - top 283 / 400, partition 70 / 260
+     - top 322 / 400, partition 70 / 260
      - input 400 ps, output 400 ps at both partitions
 
 A registered input delay is 660 ps less the receiving share, and an output delay
-660 ps less the launching share. The feedthrough's own budget is 190 ps from pin
-to pin (680 - 20 - 250 - 220). The outbound flit is the tightest transfer (557
-of 660 ps at the longest corner turn) and the returned credit the next. Each
-level sees only its own share of these two, so flat timing across the hierarchy
-covers them. Scan ports have 300 ps at the partitions and 100 ps at the die
-pins. ``scan_en`` and ``scan_mode`` have the configuration budget of 400 ps, so
+660 ps less the launching share. The crossbar writes an inbound flit straight
+into its holding queue, so the valid fans out to the write enables of 7 x 263
+queue bits through a buffer tree and the write select, and the crossbar takes
+the larger share of that transfer. The crossbar's output registers and its
+returned-credit input registers belong to its bit slices, which run across its
+whole width, so it takes 250 ps of both feedthrough transfers. The feedthrough's
+own budget is 220 ps from pin to pin (680 - 20 - 290 - 150). The longest
+transfer is the outbound flit of a local output in a copy whose local port turns
+the corner, about 496 of 660 ps. Each level sees only its own share, so flat
+timing across the hierarchy covers the sum.
+
+Scan ports have 300 ps at the partitions in both modes. At the die pins they
+have 100 ps in shift mode and 20 ps in functional mode, where nothing samples
+them and the last flop of a chain may stand anywhere in a partition. ``scan_en``
+and ``scan_mode`` have the configuration budget of 400 ps at the partitions, so
 that a flow that leaves them free still times them.
 
 Crossings and exceptions
@@ -830,10 +1081,11 @@ SS against 29 ps in LVT). A project script measures the share at each level.
 Hold buffers stay under 7% of the cell area of each level. The SRAM inputs need
 about 55 ps of hold and get half a cycle from the falling-edge launch. The
 largest group at risk is the 2,168 inbound die-port bits, whose minimum input
-delay is 0 ps. One hold buffer on each (about 0.07 um2) would cost about 160 um2,
-near 6% of the top's estimated 2,800 um2 of cells. The edge band clock is
-therefore balanced to the mean arrival, and the pin-to-register wire is kept as
-delay, before any buffer is added.
+delay is 0 ps. One hold buffer on each (about 0.07 um2) would cost about 150
+um2, more than 7% of the top's 2,071 um2 of own cells in the trial netlist and
+so the whole budget. The edge band clock is therefore balanced to the mean
+arrival, and the pin-to-register wire is kept as delay, before any buffer is
+added.
 
 ECO plan
 ========
