@@ -1,0 +1,13 @@
+# M7 over everything, and the M8 and M9 mesh that the bumps feed
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 5.4 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 5.4 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 5.4 -extend_to_boundary
+
+# denser vias trip the deck's V6 and V8 spacing rules
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# the partitions' M6 pins join the M7 straps that cross them
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {mtr_port mtr_crossbar} -halo $row_halo
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078

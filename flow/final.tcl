@@ -1,0 +1,34 @@
+source flow/setup.tcl
+source flow/corners.tcl
+source flow/summary.tcl
+read_db $results/route.odb
+set block [ord::get_db_block]
+file mkdir $results/reports
+
+# the platform has one set of extraction rules, so both corners read the same parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/final.spef
+read_spef $results/final.spef
+
+# port budgets from the registers' mean arrival on the extracted tree
+set ::clock_tree_built 1
+read_constraints func
+
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -scenes ss -group_path_count 20 -sort_by_slack -fields {fanout capacitance slew} -digits 1 \
+  > $results/reports/final_paths.rpt
+report_checks -path_delay min -scenes ff -group_path_count 20 -sort_by_slack -fields {fanout capacitance slew} -digits 1 \
+  > $results/reports/final_hold.rpt
+report_checks -path_delay max -scenes ss -group_path_count 500 -sort_by_slack -format end > $results/reports/final_ends.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/final_limits.rpt
+report_clock_skew > $results/reports/final_skew.rpt
+report_clock_latency > $results/reports/final_latency.rpt
+stage_summary final
+
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog $results/final.v

@@ -1,0 +1,52 @@
+source flow/setup.tcl
+source flow/corners.tcl
+read_db $results/cts.odb
+set ::clock_tree_built 1
+read_constraints func
+set block [ord::get_db_block]
+file mkdir $results/reports
+
+set top_routing_layer M6
+set layer_adjustment 0.25
+if {[file exists flow/$level/route.tcl]} {
+  source flow/$level/route.tcl
+}
+
+# global route; an overflow stops the stage with its congestion map, since detailed routing would not close it
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_global_routing_layer_adjustment M2-$top_routing_layer $layer_adjustment
+if {[catch {global_route -congestion_report_file $results/reports/congestion.rpt} message]} {
+  write_db $results/route_congested.odb
+  error "global route overflows, see $results/reports/congestion.rpt: $message"
+}
+
+# timing on the global routes, and the repairs that they call for
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_timing -setup_margin 0 -hold_margin 5
+repair_design -slew_margin 20
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/reports/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# the technology LEF has no antenna rules and the library no diode, so the check stands in for a repair
+check_antennas -report_file $results/reports/antenna.rpt
+
+detailed_route -output_drc $results/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_routing_layer
+set report [open $results/reports/route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $report]]
+close $report
+puts "router violations: $violations"
+
+# fill every gap in the rows, each threshold voltage with its own implant, then tie the new cells to the supplies
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement
+
+write_db $results/route.odb

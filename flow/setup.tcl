@@ -1,0 +1,43 @@
+set level $::env(LEVEL)
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set results $build/$level
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set partitions {mtr_port mtr_crossbar}
+
+# cells first: the SRAM view is in ns and must not set the time unit
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+  }
+}
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+if {$level eq "dodger_mtr"} {
+  foreach partition $partitions {
+    read_liberty $build/$partition/views/${partition}_[string tolower $corner].lib
+  }
+}
+
+# no scan twin for the Q flops, no new clock gates or latches, and SLVT only by choice
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHL* DLL* ICG* *_ASAP7_75t_SL}
+
+proc scan_twin {master} {
+  if {[regsub {^DFF([HL])QN(x[123]_ASAP7_75t_[A-Z]+)$} $master {SDF\1\2} twin]} {
+    return $twin
+  }
+  return ""
+}
+
+proc read_constraints {mode} {
+  read_sdc constraints/$::level.$mode.sdc
+  source $::platform/setRC.tcl
+
+  # the platform leaves the mesh layers without resistance
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+
+  # settings of the router's own, kept with the tools
+  if {[info exists ::env(PNR_TOOL_SETTINGS)]} {
+    source $::env(PNR_TOOL_SETTINGS)
+  }
+}
