@@ -80,3 +80,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 # one core period from the pin, and hold is not checked because the pins have no clock.
 set_max_delay 680 -ignore_clock_latency -from [get_ports {core_rst_n apb_presetn}]
 set_false_path -hold -from [get_ports {core_rst_n apb_presetn}]
+
+# scan chains carry nothing in functional mode: scan_en is held at 0, so no scan input reaches a flop's data, and only
+# a tester samples the scan outputs, in shift mode, whose own constraints time them. setup is left out here, hold stays.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]

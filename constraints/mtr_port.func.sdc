@@ -75,3 +75,8 @@ set_input_delay {*}$core -max 300 [get_ports scan_in]
 set_input_delay {*}$core -min 0 [get_ports scan_in]
 set_output_delay {*}$core -max 300 [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]
+
+# scan chains carry nothing in functional mode: scan_en is held at 0, so no scan input reaches a flop's data, and only
+# a tester samples the scan outputs, in shift mode, whose own constraints time them. setup is left out here, hold stays.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
