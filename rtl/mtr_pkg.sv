@@ -5,7 +5,7 @@ package mtr_pkg;
   localparam int EDGES = 4;
   localparam int DATA_BITS = 256;
   localparam int STREAM_BITS = 6;
-  localparam int STREAMS = 32;
+  localparam int STREAMS = 16;
 
   // ingress buffer
   localparam int BUFFER_DEPTH = 128;
