@@ -1,0 +1,43 @@
+LEVELS := mtr_port mtr_crossbar dodger_mtr
+THREADS ?= 4
+SIGNOFF_CORES ?= 4
+
+.PHONY: all synth place bench model ci ci-function ci-early signoff clean
+
+all: place
+
+include tools/synth.mk
+include tools/pnr.mk
+include tools/eqcheck.mk
+include tb/tb.mk
+include formal/model.mk
+
+synth: $(foreach level,$(LEVELS),build/$(level)/synth.v)
+
+place: $(foreach level,$(LEVELS),build/$(level)/place.odb)
+
+# checks of every landing: function at every level, the flow at full size, the early sign-off on each placed
+# database, equivalence of the last netlist and the floorplan and scan targets
+ci: ci-function place ci-early eqcheck check-floorplan
+
+# mutants are drawn at the top, whose RTL holds every module; the partitions run the same bench where they stand
+ci-function:
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  checks=lock,design,bench; \
+	  if [ $$level = dodger_mtr ]; then checks=$$checks,mutants; fi; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --only $$checks --out build/ci/$$level.function \
+	    || failed=1; \
+	done; \
+	exit $$failed
+
+ci-early: place
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --early build/$$level/place.def --out build/ci/$$level.early \
+	    || failed=1; \
+	done; \
+	exit $$failed
+
+clean:
+	rm -rf build/*
