@@ -5,6 +5,10 @@ read_constraints func
 set block [ord::get_db_block]
 file mkdir $results/reports
 
+if {[file exists flow/$level/cts.tcl]} {
+  source flow/$level/cts.tcl
+}
+
 # SRAM clock pins leave their nets, so that the tree is built for the registers alone
 set srams {}
 foreach inst [$block getInsts] {

@@ -8,6 +8,8 @@ file mkdir $results/reports
 
 set top_routing_layer M6
 set layer_adjustment 0.25
+set repair_on_global_routes 1
+set slew_on_global_routes 1
 if {[file exists flow/$level/route.tcl]} {
   source flow/$level/route.tcl
 }
@@ -20,24 +22,40 @@ if {[catch {global_route -congestion_report_file $results/reports/congestion.rpt
   error "global route overflows, see $results/reports/congestion.rpt: $message"
 }
 
-# timing on the global routes, and the repairs that they call for
+# timing on the global routes and its repair; the slew margin waits for the extracted wires
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-global_route -start_incremental
-repair_timing -setup_margin 0 -hold_margin 5
-repair_design -slew_margin 20
-detailed_placement
-global_route -end_incremental -congestion_report_file $results/reports/congestion_repaired.rpt
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
+if {$repair_on_global_routes} {
+  global_route -start_incremental
+  repair_timing -setup_margin 0 -hold_margin 5
+  if {$slew_on_global_routes} {
+    repair_design
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $results/reports/congestion_repaired.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+}
 
 # the technology LEF has no antenna rules and the library no diode, so the check stands in for a repair
 check_antennas -report_file $results/reports/antenna.rpt
 
+detailed_route -output_drc $results/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_routing_layer
+
+# slew and setup once more on the extracted wires, and the nets that changed are routed again; hold keeps the margin
+# that it was given on the global routes
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/route.spef
+read_spef $results/route.spef
+global_route -start_incremental
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin 5
+detailed_placement
+global_route -end_incremental
 detailed_route -output_drc $results/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_routing_layer
 set report [open $results/reports/route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $report]]

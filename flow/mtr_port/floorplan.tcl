@@ -43,7 +43,9 @@ puts [format "SRAM block: %.3f x %.3f um at %.3f %.3f" [expr {4 * ($ram_width + 
   [expr {$row_pitch + $ram_height}] $sram_left $sram_bottom]
 foreach ram $rams {
   lassign $ram name input bank
-  set x [snap [expr {$sram_left + $bank * ($ram_width + $sram_channel)}] 0.054 0]
+  # at an odd count of sites the M4 pins centre on M3 tracks; at an even count the router leaves about 900 spacing
+  # faults at the pin edge
+  set x [snap [expr {$sram_left + $bank * ($ram_width + $sram_channel)}] 0.108 0.054]
   set y [expr {$sram_bottom + ($input eq "array" ? $row_pitch : 0)}]
   place_macro -macro_name $name -location [list $x $y] -orientation MY -exact
   set inst [$block findInst $name]
