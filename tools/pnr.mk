@@ -94,9 +94,9 @@ stage_run = LEVEL=$(1) $(2) PNR_TOOL_SETTINGS=tools/pnr_closing.tcl laypnr -thre
 # the router's tree builder spends skew on slack unless it is bounded, and port registers must stay within 30 ps of the mean
 TREE_OPTIONS = -max_skew 25
 
-build/%/cts.odb: build/%/place.odb flow/cts.tcl $(STAGE_COMMON)
+build/%/cts.odb: build/%/place.odb flow/cts.tcl $(STAGE_COMMON) $$(wildcard flow/$$*/cts.tcl)
 	$(call stage_run,$*,PNR_TREE_OPTIONS="$(TREE_OPTIONS)",flow/cts.tcl,build/$*/cts.log)
-	grep -E "^(SRAMs|Design area|worst slack|tns)" build/$*/cts.log
+	grep -E "^(SRAMs|registered outputs|Design area|worst slack|tns)" build/$*/cts.log
 
 build/dodger_mtr/cts.odb: $(foreach level,$(PARTITIONS),build/$(level)/views/$(level)_ff.lib)
 
