@@ -8,7 +8,9 @@ from that review. Cases 11 to 14 come from a second review of the plan and held
 for it. Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the test or run that covers it. The
 counterexamples of the protocol models are covered by bench runs in the rows
-they belong to. Entries marked planned do not exist yet.
+they belong to. Bench runs are named by their ``+test`` argument and layout runs
+by their number in the runs table. An entry marked not yet run has no test so
+far.
 
 .. list-table::
    :header-rows: 1
@@ -28,15 +30,9 @@ they belong to. Entries marked planned do not exist yet.
      - The downstream credit check moved to the read scheduler's pick, with a
        counter per stream and branch. A queued flit has credit on every branch
        and waits only for arbitration.
-     - protocol models (``make model``), both passing. Bench run
-       test=stalled_branch (planned): stream A of one input forks to outputs 0
-       and 1, stream B goes to output 1, and the receiver on output 0 never
-       returns a credit. A stops once its counter for output 0 is 0, and B keeps
-       one flit per cycle, and keeps draining when another input requests
-       output 1 every cycle. Bench assertion that a granted branch held a
-       credit (planned), shown live by run test=credit_assertion (planned),
-       which loads B's counter with 2, forces a third pick and expects the
-       assertion to fire.
+     - Protocol models (``make model``), both passing. Bench run test=stall.
+       An assertion inside the design that a granted branch held a credit is
+       not yet run. The bench checks that rule at the pins instead.
    * - 2
      - About 17,000 scan flops (6,250 um2) in a crossbar of 150 x 55 um with room
        for 4,950 um2 of cells at 60%, and about 2,100 wires across its centre
@@ -46,8 +42,8 @@ they belong to. Entries marked planned do not exist yet.
        by its centre-line wires (94.5 um) and its width by its cells at 60%,
        which gives 228.9 x 94.5 um and a die of 412.6 um with the trial
        netlists.
-     - synthesis run level=mtr_crossbar with its flop count, global route run
-       level=mtr_crossbar at its outline (planned)
+     - Runs table, run 36. The crossbar holds 90,378 cells at 224.9 x 94.5 um,
+       and its global and detailed routes have no violation.
    * - 3
      - Router B resets while router C holds 8 of B's flits in a 20-entry region.
        B's counter is rewritten to 20, B sends 20 flits into 12 free entries, and
@@ -56,11 +52,9 @@ they belong to. Entries marked planned do not exist yet.
      - A flit for a full region is dropped and counted in ``OVERFLOWED``, never
        written. The specification gives the recovery sequence after a core
        reset, with waits for the links to be quiet.
-     - bench runs test=core_reset_recovery and test=overcredit (planned). Bench
-       run test=recovery_link_race (planned): link buffer stages on the output,
-       the neighbour reset while a flit of the stream is on the link, and the
-       recovery's waits kept. No stale flit may be accepted and no counter may
-       exceed its downstream region size.
+     - Bench run test=core_reset (recovery) and bench run test=regions
+       (over-credit). A run with a neighbour reset while a flit is on the link
+       is not yet run, because the bench has no link buffer stages.
    * - 4
      - Port 4 is disabled with three flits in the holding queue and credits
        still owed. Retires and returned credits reach registers behind the
@@ -68,14 +62,15 @@ they belong to. Entries marked planned do not exist yet.
      - high
      - Credit, retire and configuration registers run on the ungated clock. The
        gate covers the data path only and stays open while the input is busy.
-     - bench run test=port_toggle (planned)
+     - Bench run test=port_enable.
    * - 5
      - Port enables reset to 0, so the gates stay closed during reset and the
        control flops behind them stay unknown.
      - high
      - The gate enable includes the reset and ``scan_en``, and the reset lasts at
        least 16 cycles, beyond the gate's latency.
-     - four-state reset simulation with every port disabled (planned)
+     - Four-state reset simulation with every port disabled, not yet run. The
+       bench checks only that valids and credits are known after reset.
    * - 6
      - The enable bit sat in the table word, which is writable only while the
        stream is disabled, so a running stream could not be stopped. A flit
@@ -84,8 +79,7 @@ they belong to. Entries marked planned do not exist yet.
      - The enable has its own word, writable at any time. A stream is empty when
        every accepted flit has been credited upstream, and table and counters
        are writable only while it is disabled and empty.
-     - bench run test=stream_reconfigure (planned), with a refused write while
-       not empty
+     - Bench run test=stream_config.
    * - 7
      - One stream per input with one broadcast leaves seven outputs shared by
        two inputs. The output that carries only the broadcast is served every
@@ -94,34 +88,35 @@ they belong to. Entries marked planned do not exist yet.
      - The workload has two phases that oversubscribe no output, a broadcast to
        all eight outputs and a permutation of eight unicast streams. The figure
        is the slowest output over both.
-     - bench run test=workload (planned), goal ``bench_output_gbps`` of at least
-       376
+     - Bench run test=workload, 376.5 Gb/s on the slowest output against at
+       least 376.
    * - 8
-     - About 29,000 instances per port partition at ``STREAMS`` = 32, and 40
-       streams add only about 830 flops.
+     - About 29,000 instances per port partition at the 32 streams then
+       planned, and 40 streams add only about 830 flops.
      - medium
      - The branch counters add about 4,100 flops per port partition. The first
-       synthesis counts each level, ``STREAMS`` is set for the nearest match,
-       and the planned size is corrected where it cannot be reached. No logic is
-       added to reach a size.
-     - first synthesis of each level and the choice of ``STREAMS`` (planned)
+       synthesis counted each level and ``STREAMS`` was set to 16, the nearest
+       match. The crossbar's planned size, which ``STREAMS`` cannot reach, was
+       corrected to 90,000. No logic is added to reach a size.
+     - First synthesis and the choice of STREAMS (run record).
    * - 9
      - The 542 wires of a corner turn fit a 13 um band only when M2 is counted,
        but M1 and M2 serve the edge registers. On M4 and M6 alone they need
        about 23 um, and 25 um with power straps.
      - medium
      - The edge band is 25 um wide.
-     - global route run level=dodger_mtr at the planned band, with its overflow
-       (planned)
+     - Runs table, run 19, the top's global route with an overflow of 300
+       (tightest 105%).
    * - 10
-     - Head select, a 32-to-1 counter lookup, request, an eight-way round robin
-       and update make about 18 levels, about 705 ps at SS in LVT before wire.
+     - Head select, a counter lookup over the 32 streams then planned, request,
+       an eight-way round robin and update make about 18 levels, about 705 ps at
+       SS in LVT before wire.
      - medium
      - With the credit check at the pick, the allocation loop is head select,
        round robin and retire, and the pick loop reads registered counter flags.
        Each is about 12 levels.
-     - placed timing run at SS of both loops at each level, SLVT share script
-       (planned)
+     - Runs table, run 34 (port, routed, worst -0.3 ps at one output port) and
+       run 36 (crossbar, routed, +4.4 ps), timed at SS.
    * - 11
      - A downstream router resets while 6 flits of a stream wait in the upstream
        SRAM with its branch counter at 0. The stream is disabled but cannot
@@ -131,12 +126,7 @@ they belong to. Entries marked planned do not exist yet.
      - Per-stream flush. With ``CONTROL.flush`` set and the stream disabled, its
        unread flits are discarded without downstream credits and credited
        upstream, and the stream becomes empty.
-     - bench run test=recovery_flush (planned): stream A forks to outputs 0
-       and 1 with regions of 2, the receiver on output 0 holds both credits, a
-       third flit waits unread, and that neighbour resets. With the flush the
-       third flit appears on no output, its credit returns, ``STATUS.empty``
-       reads 1, and after the recovery new flits arrive in order on both
-       outputs.
+     - Bench run test=review, case 1.
    * - 12
      - A stream is empty here while its 24 flits still fill a stalled downstream
        region. Its pair is given to a stream of another input loaded with 24
@@ -146,13 +136,8 @@ they belong to. Entries marked planned do not exist yet.
      - None in hardware, which cannot see the downstream region. Software
        reuses a pair or rewrites counters only when every branch counter of the
        old stream is back at its loaded size.
-     - bench run test=pair_reuse (planned), which moves a pair under a stalled
-       receiver. Bench run test=early_rewrite (planned): one flit of a stream
-       forked to two outputs retires and is credited upstream while its copies
-       are still downstream, the counters are rewritten as soon as the stream
-       reads empty, and the downstream router drops a later flit in
-       ``OVERFLOWED``. Every other run waits until each ``CREDIT`` word is back
-       at its loaded size.
+     - Bench run test=review, case 2, with the early rewrite, where the
+       neighbour must drop exactly 4 flits.
    * - 13
      - A flit reaches a disabled, idle port whose gate is closed. The gated
        registers miss it, and either stale register contents are forwarded as
@@ -161,8 +146,7 @@ they belong to. Entries marked planned do not exist yet.
      - A disabled port drops and counts the flit on the ungated clock before any
        count changes. The port enable is taken with the flit at the partition
        input, the same value that sets the gate for that edge.
-     - bench run test=disabled_port_drop (planned), with a flit in the cycle
-       after the port is enabled
+     - Bench run test=review, case 3.
    * - 14
      - Two streams on different inputs share an output and downstream stream ID
        and are enabled one at a time. Credits for one also raise the other's
@@ -171,4 +155,4 @@ they belong to. Entries marked planned do not exist yet.
      - medium
      - Credits match disabled streams too, and the uniqueness rule covers every
        stream with a nonzero fork mask.
-     - bench run test=disabled_stream_credit (planned)
+     - Bench run test=review, case 4.

@@ -223,6 +223,9 @@ the pins. Minimum delays are 0.
 Stream protocol
 ===============
 
+Each input serves 16 streams (``STREAMS``), with stream IDs 0 to 15. The
+6-bit stream ID can also name streams 16 to 63, which no input serves.
+
 A flit is transferred in every cycle in which ``in_valid`` is 1. There is no
 ready signal, so the sender must hold a credit for the flit's stream. The sender
 keeps one credit counter per stream, loaded with the stream's region size
@@ -346,10 +349,10 @@ All words are 32 bits. The word address is ``apb_paddr[15:2]``.
 
 ``apb_paddr = input << 13 | slot << 7 | word << 2``
 
-``input`` (0 to 7) is the router port number. Slots 0 to ``STREAMS``-1 are the
-streams of that input, and slot 63 is the port slot. Other slots and unlisted
-words are unmapped. A bit that is not a field reads 0 and is ignored on write.
-All registers reset to 0.
+``input`` (0 to 7) is the router port number. Slots 0 to ``STREAMS``-1 (0 to 15)
+are the streams of that input, and slot 63 is the port slot. Slots 16 to 62 and
+unlisted words are unmapped. A bit that is not a field reads 0 and is ignored on
+write. All registers reset to 0.
 
 .. list-table:: Examples
    :header-rows: 1

@@ -24,7 +24,7 @@ below is the number of such buffer stages on a link in each direction. The
 paper's configuration switches are not used.
 
 The router is built in ASAP7 for 680 ps (1.47 GHz) at SS, 0.63 V, 100 C, with
-about 320,000 placed instances and 32 two-port SRAM macros. Figures below that
+about 370,000 placed instances and 32 two-port SRAM macros. Figures below that
 depend on SRAM timing are estimates, because the macro has a typical timing
 view only, derated by 10%.
 
@@ -59,16 +59,31 @@ Units
    * - crossbar partition
      - ``mtr_crossbar``
      - ``u_crossbar``
-     - 40,000
+     - 90,000
      - Eight holding queues, eight round-robin allocators, 8x8 data crossbar,
        output registers, SENT counters, broadcast of returned credits, one clock
        gate per input.
 
 ``mtr_port`` is hardened once and placed four times. It has no parameter and
-does not know its edge. The package parameter ``STREAMS`` (streams per input,
-planned 32) sets the size of the port partitions. It may be set between 8 and 40
-after the first synthesis and is never overridden per instance. SRAM macros,
-clock gates and synchronizers are used only through the wrappers
+does not know its edge. The package parameter ``STREAMS`` (streams per input) is
+16 and is never overridden per instance. It sets the size of the port
+partitions, mostly through the eight branch credit counters of each stream, and
+was chosen after the first synthesis (run record First synthesis and the choice
+of STREAMS). At 32 streams the port partition synthesized to 88,906 cells and
+its clock tree stage held 113,508 placed instances, so placement adds about 28%
+(a ratio of 1.28). At 18 streams it synthesized to 53,881 cells (about 69,000
+placed) and at 16 to 49,283 (about 63,000 placed), so 16 is the nearest match to
+the planned 65,000. The routed port partition at 16 streams holds 62,541 cells
+(runs table, run 34).
+
+The crossbar and the top do not depend on ``STREAMS``. The crossbar was planned
+at 40,000 instances, but its 20,521 registers (seven queue entries of 263 bits
+and a granted data register per input, and the output registers) alone set it
+beyond that. It synthesized to 58,204 cells and routed to 90,378 with 5,756 hold
+buffers (runs table, run 36), so its planned size is 90,000. The top's own logic
+synthesized to 10,280 cells. Measured sizes are given under Outlines.
+
+SRAM macros, clock gates and synchronizers are used only through the wrappers
 ``mtr_sram_128x64``, ``mtr_clock_gate`` and ``mtr_sync``.
 
 Router ports are numbered as follows, and fork masks use these numbers. Branch
@@ -649,10 +664,10 @@ repeaters). Channels between facing partitions are 12 um wide.
 
 The floorplan scripts derive every size below from the synthesized netlist and
 print it in the floorplan log, so each synthesis replaces them. The figures
-given here come from trial netlists, in which the allocator, the read scheduler
-and the branch credit counters were simple stand-ins. The outline is fixed at
-RTL freeze. Cell areas are counted after the scan swap, without taps, and each
-SRAM counts with its outline of 8.36 x 33.6 um (280.9 um2).
+given here come from trial netlists at 32 streams, in which the allocator, the
+read scheduler and the branch credit counters were simple stand-ins. The outline
+is fixed at RTL freeze. Cell areas are counted after the scan swap, without
+taps, and each SRAM counts with its outline of 8.36 x 33.6 um (280.9 um2).
 
 .. list-table::
    :header-rows: 1
@@ -697,37 +712,55 @@ Every level uses one set of routing tracks, with M3, M4 and M5 starting at
 0.012 um. The partitions stand at positions that keep their M3, M4 and M5 pins
 on the top's tracks in every orientation.
 
-.. list-table:: Measured sizes (filled in from the first synthesis)
+The outlines at the present netlists differ from the trial figures. At
+``STREAMS`` = 16 the port partition is 150.066 x 96.930 um (runs table, run 34)
+and the crossbar 224.9 x 94.5 um (runs table, run 36). The die follows from them
+when the top is placed again.
+
+The synthesized figures below are those of the first synthesis at SS, with
+SRAM macros included in the area. Routed figures are those of the final stage of
+each partition, and the top has been placed only with port partitions of 32
+streams.
+
+.. list-table:: Measured sizes
    :header-rows: 1
 
    * - Level
      - Planned instances
      - ``STREAMS``
      - Synthesized cells
-     - Flops
-     - Cell area (um2)
+     - Registers
+     - Synthesized area (um2)
+     - Routed cells
      - Utilization at the outline
+     - Source
    * - ``mtr_port``
      - 65,000
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
+     - 16
+     - 49,283
+     - 7,791
+     - 8,375
+     - 62,541
+     - 72.7%
+     - First synthesis and the choice of STREAMS, runs table, run 34
    * - ``mtr_crossbar``
-     - 40,000
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
+     - 90,000 (40,000 before synthesis)
+     - any
+     - 58,204
+     - 20,521
+     - 11,044
+     - 90,378
+     - 74.8%
+     - First synthesis and the choice of STREAMS, runs table, run 36
    * - ``dodger_mtr`` (own)
      - 20,000
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
+     - any
+     - 10,280
+     - 5,038
+     - 1,726
+     - not yet routed
+     - 65% placed, ports at 32 streams
+     - First synthesis and the choice of STREAMS, runs table, run 19
 
 Pins
 ----
@@ -915,7 +948,8 @@ by location after the first global placement. A chain stays in one clock domain
 and one edge, is at most about 800 flops long, and never ends on a
 synchronizer's first stage. The synchronizers have no scan twin and are left
 out. Each partition has its own ``scan_in`` and ``scan_out`` ports, which the top
-routes to the die pins. The flop counts below are those of the trial netlists.
+routes to the die pins. The flop counts below are those of the trial netlists at
+32 streams.
 
 .. list-table::
    :header-rows: 1
@@ -943,7 +977,9 @@ routes to the die pins. The flop counts below are those of the trial netlists.
      - at most 700 on each of 7 ``core_clk`` chains, about 70 on one
        ``apb_pclk`` chain
 
-``scan_out`` uses the same bits. The top's chains run along the edge band.
+``scan_out`` uses the same bits. The top's chains run along the edge band. Its
+``apb_pclk`` chain must stay on bit 103, because the constraints time that bit
+on ``apb_pclk`` and every other bit on ``core_clk``.
 
 Timing budgets
 ==============
@@ -1054,10 +1090,10 @@ the corner, about 496 of 660 ps. Each level sees only its own share, so flat
 timing across the hierarchy covers the sum.
 
 Scan ports have 300 ps at the partitions in both modes. At the die pins they
-have 100 ps in shift mode and 20 ps in functional mode, where nothing samples
-them and the last flop of a chain may stand anywhere in a partition. ``scan_en``
-and ``scan_mode`` have the configuration budget of 400 ps at the partitions, so
-that a flow that leaves them free still times them.
+have 100 ps in shift mode and 20 ps in functional mode, where only their hold is
+checked (see Crossings and exceptions). ``scan_en`` and ``scan_mode`` have the
+configuration budget of 400 ps at the partitions, so that a flow that leaves
+them free still times them.
 
 Crossings and exceptions
 ------------------------
@@ -1068,8 +1104,19 @@ crossing path has a maximum delay of 680 ps without clock latency and no hold
 check. The held buses are stable for at least two cycles of the receiving clock
 before they are used, because they are read only after the synchronized request
 or acknowledge. ``core_rst_n`` and ``apb_presetn`` have the same bound to their
-synchronizers. No multicycle path is planned. Every exception has its reason
-written beside it in the constraints.
+synchronizers.
+
+The functional constraints of every level leave the setup of the scan ports
+unchecked, with a false path for setup from ``scan_in`` and to ``scan_out``, and
+keep their hold check. ``scan_en`` is held at 0 in functional mode, so no scan
+input reaches the data of a flop, and ``scan_out`` is sampled only by a tester
+in shift mode, whose constraints time these ports. Without the exception the
+falling-edge chain of the SRAM input registers, which reaches ``scan_out`` half
+a cycle late, and the long wires to the scan pins at the middle of the west edge
+would fail setup in functional mode.
+
+No multicycle path is planned. Every exception has its reason written beside it
+in the constraints.
 
 Cells and hold
 --------------
