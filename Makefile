@@ -41,3 +41,7 @@ ci-early: place
 
 clean:
 	rm -rf build/*
+
+# the README's picture, made from the placed top
+doc/images/dodger_mtr.png: build/dodger_mtr/place.png
+	convert $< -resize 480x480 -colors 64 $@
