@@ -6,9 +6,16 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set swapped [dict create]
 set kept [dict create]
+set synchronizers [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential]} continue
+
+  # synchronizer stages stay plain flops, so that no chain can end on a first stage that samples another domain
+  if {[string match {*sync.*} [$inst getName]]} {
+    dict incr synchronizers [$master getName]
+    continue
+  }
   set twin [scan_twin [$master getName]]
   if {$twin eq ""} {
     dict incr kept [$master getName]
@@ -38,6 +45,9 @@ dict for {pair count} $swapped {
 }
 dict for {master count} $kept {
   puts [format "%7d  %s kept, no scan twin" $count $master]
+}
+dict for {master count} $synchronizers {
+  puts [format "%7d  %s kept, synchronizer stage" $count $master]
 }
 
 write_db $results/scan.odb
