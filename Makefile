@@ -31,7 +31,7 @@ ci-function:
 	done; \
 	exit $$failed
 
-ci-early: place
+ci-early: place views
 	@failed=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --early build/$$level/place.def --out build/ci/$$level.early \
