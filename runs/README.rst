@@ -4,7 +4,7 @@ Runs
 Each layout run that decided something, with the figures of its last stage. Timing is the layout flow's own: setup at
 SS, hold at FF, 5% derates, placement or extracted parasitics as the stage gives them, 680 ps. Runs 1 to 19 used the
 trial netlists at ``STREAMS`` = 32 (runs 1 to 13 with stand-ins for the allocator, scheduler and branch credits), runs
-20 to 31 the whole RTL at 32, and runs 32 on the RTL at 16. Overflow is the global router's, against the capacity left
+20 to 31 the whole RTL at 32, and runs 32 on at 16. Overflow is the global router's, against the capacity left
 by its 0.25 layer adjustment; DRC is the detailed router's count. Area is standard cells without fill and taps.
 Records of the runs that decided the floorplan and flow are beside this file.
 
@@ -49,6 +49,7 @@ Records of the runs that decided the floorplan and flow are beside this file.
    "35","mtr_crossbar","final, same flow","-3.0","-8.6","+8.6","","0","15,646","75.1%","1,157 hold buffers on the extracted wires broke setup and left 5 slew faults (140 ps); hold keeps the margin given on the global routes (run 24 met without them), so the last repair is setup only"
    "36","mtr_crossbar","final, slew repaired on the global routes without margin, setup only on the extracted wires","+4.4","0","+7.6","2,883 edges over by 3,196, 2,843 after repair","0","15,570","74.8%","on the global routes -15.7 before and -67.5 (TNS -1,636) after the repair, yet +4.4 once routed and repaired on the extracted wires; 90,378 cells, 5,756 hold buffers (2.84%), SLVT 0.01%, slew and load clean; kept"
    "37","mtr_port","route with the crossbar's flow","","","","","stopped","","","the first detailed route left shorts and extraction refused the layout (RCX-0577, 150 faults); the only change from run 33 is the slew repair on the global routes, so the port now repairs slew on the extracted wires only (flow/mtr_port/route.tcl)"
-   "38","dodger_mtr","place","+44.5","0","","","","83,186","64%",""
-   "39","dodger_mtr","cts","-16.0","-807","-85.2","","","83,812","64%","the tree balances to the views: partition clock pins at about 255 ps, the top's registers at 535 to 543 ps (SS), apb_pclk 83 to 85 ps; hold fails at 2,244 die inputs: the input delay counts from the mean arrival with the early derate (318 ps at FF) against the register's late one (364 ps), 46 ps of derate on a 340 ps insertion with no common-path credit; 6,841 hold buffers beside the fixed edge registers did not close it"
-   "40","dodger_mtr","route","-216.5 (global routes)","","-96.7","4,350 edges over by 6,566, none over the real capacity","stopped","","","the repair on the global routes (654 setup ends, hold) overflowed the south-west corner of the edge band (GRT-0232, 146% at (5.7, 17 to 23) um), where the west array link turns into `u_port_west`; the top now goes to detailed routing without that repair"
+   "38","mtr_port","final, slew on the extracted wires only, setup only there","-0.3 (xbar_local_mask[0])","-0.3","+4.6","3,745 edges over by 5,078, 5,159 after repair","0","8,047","72.7%","62,455 cells (7,791 registers, 242 clock, 2,012 hold), hold buffers 2.13%, SLVT 0.09%, one slew fault (113 ps at rebuffer6217/A); kept, with the two misses listed"
+   "39","dodger_mtr","place","+44.5","0","","","","83,186","64%",""
+   "40","dodger_mtr","cts","-16.0","-807","-85.2","","","83,812","64%","the tree balances to the views: partition clock pins at about 255 ps, the top's registers at 535 to 543 ps (SS), apb_pclk 83 to 85 ps; hold fails at 2,244 die inputs: the input delay counts from the mean arrival with the early derate (318 ps at FF) against the register's late one (364 ps), 46 ps of derate on a 340 ps insertion with no common-path credit; 6,841 hold buffers beside the fixed edge registers did not close it"
+   "41","dodger_mtr","route","-216.5 (global routes)","","-96.7","4,350 edges over by 6,566, none over the real capacity","stopped","","","the repair on the global routes (654 setup ends, hold) overflowed the south-west corner of the edge band (GRT-0232, 146% at (5.7, 17 to 23) um), where the west array link turns into `u_port_west`; the top now goes to detailed routing without that repair"
