@@ -4,7 +4,7 @@ Runs
 Each layout run that decided something, with the figures of its last stage. Timing is the layout flow's own: setup at
 SS, hold at FF, 5% derates, placement or extracted parasitics as the stage gives them, 680 ps. Runs 1 to 19 used the
 trial netlists at ``STREAMS`` = 32 (runs 1 to 13 with stand-ins for the allocator, scheduler and branch credits), runs
-20 to 31 the whole RTL at 32, and runs 32 on at 16. Overflow is the global router's, against the capacity left
+20 to 31 the whole RTL at 32, and runs 32 to 41 the RTL at 16. Overflow is the global router's, against the capacity left
 by its 0.25 layer adjustment; DRC is the detailed router's count. Area is standard cells without fill and taps.
 Records of the runs that decided the floorplan and flow are beside this file.
 
