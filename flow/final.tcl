@@ -5,8 +5,10 @@ read_db $results/route.odb
 set block [ord::get_db_block]
 file mkdir $results/reports
 
-# the platform has one set of extraction rules, so both corners read the same parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# the platform has one set of extraction rules, so both corners read the same parasitics; the router's own options
+# can let a route with faults be extracted
+set extract_options [expr {[info exists ::env(PNR_EXTRACT_OPTIONS)] ? $::env(PNR_EXTRACT_OPTIONS) : ""}]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_options
 write_spef $results/final.spef
 read_spef $results/final.spef
 

@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -13,10 +14,11 @@ parser.add_argument("--allow-empty", default="^$")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
-# layers and units of the platform, with the LEFs given here rather than the technology's relative paths
+# layers and units of the platform, with the LEFs given here rather than the technology's relative paths; the reader
+# takes a relative LEF path from the DEF's folder and skips it silently where it is not found there
 tech = db.Technology.technology_from_xml(open(args.tech).read())
 options = tech.load_layout_options
-options.lefdef_config.lef_files = args.lef
+options.lefdef_config.lef_files = [os.path.abspath(lef) for lef in args.lef]
 options.lefdef_config.read_lef_with_def = False
 
 layout = db.Layout()

@@ -47,16 +47,19 @@ check_antennas -report_file $results/reports/antenna.rpt
 detailed_route -output_drc $results/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_routing_layer
 
 # slew and setup once more on the extracted wires, and the nets that changed are routed again; hold keeps the margin
-# that it was given on the global routes
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/route.spef
-read_spef $results/route.spef
-global_route -start_incremental
-repair_design -slew_margin 10
-repair_timing -setup -setup_margin 5
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $results/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_routing_layer
+# that it was given on the global routes. a route left with shorts cannot be extracted, and goes on as it is.
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+  puts "no repair on the extracted wires: $message"
+} else {
+  write_spef $results/route.spef
+  read_spef $results/route.spef
+  global_route -start_incremental
+  repair_design -slew_margin 10
+  repair_timing -setup -setup_margin 5
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $results/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_routing_layer
+}
 set report [open $results/reports/route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $report]]
 close $report
