@@ -106,9 +106,12 @@ build/%/route.odb: build/%/cts.odb flow/route.tcl $(STAGE_COMMON) $$(wildcard fl
 
 .PRECIOUS: build/%/cts.odb build/%/route.odb
 
+# the extraction keeps a route that the router left with faults, so that its timing and views can still be read
+EXTRACT_OPTIONS = -allow_connection_faults
+
 build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef &: build/%/route.odb flow/final.tcl flow/summary.tcl \
     $(STAGE_COMMON)
-	$(call stage_run,$*,,flow/final.tcl,build/$*/final.log)
+	$(call stage_run,$*,PNR_EXTRACT_OPTIONS="$(EXTRACT_OPTIONS)",flow/final.tcl,build/$*/final.log)
 	grep -E "^(worst slack|tns|final:)" build/$*/final.log
 
 # GDS: the finished DEF with the library's drawn cells, and at the top the partitions' own GDS; the SRAM model has no
