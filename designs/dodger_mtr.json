@@ -74,7 +74,8 @@
       "+test=stream_config",
       "+test=review",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=sweep"
     ]
   },
   "spec": "doc/specification.rst",

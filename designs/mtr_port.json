@@ -62,7 +62,8 @@
       "+test=stream_config",
       "+test=review",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=sweep"
     ],
     "instance": "dut.u_port_north"
   },

@@ -211,6 +211,17 @@ module dodger_mtr_tb;
   bit receive_drop [PORTS][IDS];
   int receive_dropped = 0;
 
+  // credits returned by a neighbour without a flit, as a counter loaded from the downstream side
+  int inject_left [PORTS];
+  int inject_stream [PORTS];
+
+  // streams of one input in the order their flits reach the pins
+  int order_input = -1;
+  int order_seen [$];
+  longint inject_cycle = 0;
+  bit inject_first = 0;
+  longint order_first_cycle = 0;
+
   // measurement window
   bit window_open = 0;
   longint window_cycles = 0;
@@ -300,6 +311,12 @@ module dodger_mtr_tb;
           fail($sformatf("output %0d: downstream region of stream %0d overrun (%0d of %0d)", o, d, receive_fill[o][d],
                          receive_size[o][d]));
         end
+        if (out_data[o][TAG_INPUT +: 3] == 3'(order_input)) begin
+          if (order_seen.size() == 0) begin
+            order_first_cycle = cycle - 1;
+          end
+          order_seen.push_back(int'(out_data[o][TAG_STREAM +: STREAM_BITS]));
+        end
         if (window_open) begin
           window_count[o]++;
           window_source[o][out_data[o][TAG_INPUT +: 3]]++;
@@ -328,7 +345,17 @@ module dodger_mtr_tb;
       credit_next[o] = 0;
       credit_stream_next[o] = '0;
       count = receive_list[o].size();
-      if (!receive_stall_all[o] && count > 0 && random_percent(receive_rate[o])) begin
+      if (inject_left[o] > 0) begin
+        if (inject_first) begin
+          inject_cycle = cycle;
+          inject_first = 0;
+        end
+        inject_left[o]--;
+        credit_next[o] = 1;
+        credit_stream_next[o] = STREAM_BITS'(inject_stream[o]);
+        model.downstream_credit(o, STREAM_BITS'(inject_stream[o]));
+        quiet = 0;
+      end else if (!receive_stall_all[o] && count > 0 && random_percent(receive_rate[o])) begin
         for (int k = 0; k < count; k++) begin
           int index = (receive_next[o] + k) % count;
           int d = receive_list[o][index];
@@ -1685,6 +1712,136 @@ module dodger_mtr_tb;
     check_counters();
   endtask
 
+  // every stream slot of every input, each port's words, and the pick order after reset
+  task automatic test_sweep();
+    int overflow_stream [PORTS];
+    longint first_credit;
+    enable_ports();
+    receivers_free();
+
+    // the first picks after reset: streams 0..7 of an input get their first credit in one cycle
+    for (int i = 0; i < PORTS; i++) begin
+      for (int s = 0; s < 8; s++) begin
+        write_register(stream_address(i, s, WORD_TABLE), table_word(8'(1 << s), 8 * s, 8, i));
+        write_register(stream_address(i, s, WORD_CONTROL), 1);
+        add_receiver(s, i, 4);
+        add_sender(i, s, 8);
+        open_input.push_back(i);
+        open_stream_id.push_back(s);
+      end
+      for (int s = 7; s >= 0; s--) begin
+        send(i, s, 1);
+      end
+      wait_senders();
+      settle();
+      order_input = i;
+      order_seen.delete();
+      for (int o = 0; o < PORTS; o++) begin
+        inject_left[o] = 4;
+        inject_stream[o] = i;
+      end
+      inject_first = 1;
+      wait_cycles(8);
+      first_credit = inject_cycle;
+      settle();
+      if (order_first_cycle - first_credit > CREDIT_TO_OUTPUT) begin
+        fail($sformatf("input %0d: first flit on its output pin %0d cycles after the first credit, limit %0d", i,
+                       order_first_cycle - first_credit, CREDIT_TO_OUTPUT));
+      end
+      order_input = -1;
+      if (order_seen.size() != 8) begin
+        fail($sformatf("input %0d: %0d of 8 flits left after their first credit", i, order_seen.size()));
+      end
+      foreach (order_seen[k]) begin
+        if (order_seen[k] != k) begin
+          fail($sformatf("input %0d: pick %0d after reset went to stream %0d, round robin gives %0d", i, k, order_seen[k], k));
+          break;
+        end
+      end
+    end
+
+    // streams 8..15 of every input, one branch each on a different output than streams 0..7 would give
+    for (int i = 0; i < PORTS; i++) begin
+      for (int s = 8; s < STREAMS; s++) begin
+        open_stream(i, s, 8'(1 << ((s + i + 4) % PORTS)), 8 * s, 8, 8 + i, 4);
+      end
+    end
+
+    // all 128 streams at random rates with stalls that come and go
+    for (int i = 0; i < PORTS; i++) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        send_packet[i][s] = random_range(0, 4);
+        send(i, s, 30);
+      end
+    end
+    for (int step = 0; step < 4; step++) begin
+      random_senders(30, 100);
+      random_receivers(20, 100);
+      for (int o = 0; o < PORTS; o++) begin
+        for (int k = 0; k < receive_list[o].size(); k++) begin
+          receive_stall[o][receive_list[o][k]] = random_percent(15);
+        end
+      end
+      wait_cycles(250);
+    end
+    drain();
+
+    // every output stalled: each counter must stop the stream at its downstream region exactly
+    for (int o = 0; o < PORTS; o++) begin
+      receive_stall_all[o] = 1;
+    end
+    random_senders(100, 100);
+    for (int i = 0; i < PORTS; i++) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        send(i, s, 16);
+      end
+    end
+    wait_senders();
+    settle();
+
+    // one full region per input drops what its sender pushes beyond it
+    for (int i = 0; i < PORTS; i++) begin
+      overflow_stream[i] = (3 * i + 5) % STREAMS;
+      send_credit[i][overflow_stream[i]] += 2;
+    end
+    wait_senders();
+    settle();
+    for (int i = 0; i < PORTS; i++) begin
+      send_left[i][overflow_stream[i]] = 0;
+      send_blind[i][STREAMS] = 1;
+      send(i, STREAMS, 1);
+    end
+    wait_senders();
+    check_counters();
+    drain();
+    for (int i = 0; i < PORTS; i++) begin
+      resync_sender(i, overflow_stream[i]);
+    end
+
+    // words of every stream after traffic
+    for (int i = 0; i < PORTS; i++) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        check_register(stream_address(i, s, WORD_TABLE));
+        check_register(stream_address(i, s, WORD_STATUS));
+      end
+      check_register(stream_address(i, i, WORD_CONTROL));
+      check_register(stream_address(i, 8 + i, WORD_CONTROL));
+      check_register(stream_address(i, i, WORD_CREDIT + i));
+      check_register(stream_address(i, 8 + i, WORD_CREDIT + (2 * i + 12) % PORTS));
+    end
+    check_port_words();
+    check_counters();
+
+    // each statistics word cleared on every port
+    for (int p = 0; p < PORTS; p++) begin
+      write_register(port_address(p, WORD_DROPPED), 32'h5555_5555);
+      write_register(port_address(p, WORD_OVERFLOWED), 0);
+      write_register(port_address(p, WORD_ACCEPTED), 32'hffff_ffff);
+      write_register(port_address(p, WORD_SENT), 1);
+    end
+    check_counters();
+  endtask
+
   task automatic finish_run();
     int total;
     total = errors + model.errors;
@@ -1731,6 +1888,8 @@ module dodger_mtr_tb;
       receive_stall_all[p] = 0;
       receive_rate[p] = 100;
       receive_next[p] = 0;
+      inject_left[p] = 0;
+      inject_stream[p] = 0;
       in_data[p] = '0;
       in_stream[p] = '0;
       out_credit_stream[p] = '0;
@@ -1777,6 +1936,7 @@ module dodger_mtr_tb;
       "stream_config": test_stream_config();
       "review": test_review();
       "random": test_random();
+      "sweep": test_sweep();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

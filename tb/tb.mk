@@ -1,7 +1,8 @@
 BENCH_DIR := build/bench
 BENCH_PERIOD_NS ?= 0.68
 BENCH_RUNS := test=workload test=forks test=stall test=regions test=core_reset test=apb_reset \
-	test=port_enable test=stream_config test=review test=random,seed=1 test=random,seed=2
+	test=port_enable test=stream_config test=review test=random,seed=1 test=random,seed=2 \
+	test=sweep
 BENCH_SOURCES := rtl/mtr_pkg.sv $(filter-out rtl/mtr_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
 	macros/fakeregfile_128x64.sv model/mtr_model_pkg.sv tb/dodger_mtr_tb.sv
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
