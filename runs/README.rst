@@ -4,7 +4,7 @@ Runs
 Each layout run that decided something, with the figures of its last stage. Timing is the layout flow's own: setup at
 SS, hold at FF, 5% derates, placement or extracted parasitics as the stage gives them, 680 ps. Runs 1 to 19 used the
 trial netlists at ``STREAMS`` = 32 (runs 1 to 13 with stand-ins for the allocator, scheduler and branch credits), runs
-20 to 31 the whole RTL at 32, and runs 32 to 41 the RTL at 16. Overflow is the global router's, against the capacity left
+20 to 31 the whole RTL at 32, and runs 32 to 42 the RTL at 16. Overflow is the global router's, against the capacity left
 by its 0.25 layer adjustment; DRC is the detailed router's count. Area is standard cells without fill and taps.
 Records of the runs that decided the floorplan and flow are beside this file.
 
@@ -53,3 +53,4 @@ Records of the runs that decided the floorplan and flow are beside this file.
    "39","dodger_mtr","place","+44.5","0","","","","83,186","64%",""
    "40","dodger_mtr","cts","-16.0","-807","-85.2","","","83,812","64%","the tree balances to the views: partition clock pins at about 255 ps, the top's registers at 535 to 543 ps (SS), apb_pclk 83 to 85 ps; hold fails at 2,244 die inputs: the input delay counts from the mean arrival with the early derate (318 ps at FF) against the register's late one (364 ps), 46 ps of derate on a 340 ps insertion with no common-path credit; 6,841 hold buffers beside the fixed edge registers did not close it"
    "41","dodger_mtr","route","-216.5 (global routes)","","-96.7","4,350 edges over by 6,566, none over the real capacity","stopped","","","the repair on the global routes (654 setup ends, hold) overflowed the south-west corner of the edge band (GRT-0232, 146% at (5.7, 17 to 23) um), where the west array link turns into `u_port_west`; the top now goes to detailed routing without that repair"
+   "42","dodger_mtr","route without repair on the global routes, final (dirty)","-170.1","-1,342","-91.6","4,350 edges over by 6,566","2,325","4,122 own","64.0%","the router does not close the two corners where a link turns (1,616 faults at the south-west corner, about 700 at the north-east one, 420 of them shorts; M4 1,098, M2 707), so extraction refused the route and the last repair was skipped; the final figures come from an extraction that keeps the faults. Misses: one array_east output register whose QN drives 17 fF through the crowded corner (-170 ps), 112 local_south and 16 local_east outputs (-32 ps, derates on 540 ps of insertion), hold at 2,244 die inputs (-92 ps), 172 slew faults; 32,125 cells of its own (5,038 registers, 299 clock, 6,830 hold buffers, 14.5% of its own cell area). GDS merged with the partitions' GDS, checked by reading it back (the four port copies R0, MY, MX, R180 in place, die outline)"

@@ -14,4 +14,11 @@ the hold misses (run 41). The next attempt goes to detailed routing without that
 clock latency, which the port budgets count with opposite derates; a shorter tree to the edge band, with the
 edge-to-partition paths timed against it, is the change to try first. It has not been tried.
 
-Not run: detailed routing of the top, its GDS, sign-off and flat timing.
+Detailed routing without that repair (run 42) left 2,325 violations, 1,616 at the south-west corner and about 700
+at the north-east one, where the west and east array links turn into their partitions; 420 of them are shorts. The
+route was extracted with its faults kept, giving -170.1 ps of setup (an array_east output register driving 17 fF
+through the crowded corner) and -91.6 ps of hold, with hold buffers at 14.5% of the top's own cell area. The corner
+turns need more room in the floorplan (die pins of the turning links spread away from the corner, or a wider band
+there) before the top can route.
+
+Not run: sign-off, flat timing, DRC and LVS of the top's GDS.
