@@ -5,6 +5,10 @@ read_constraints func
 set block [ord::get_db_block]
 file mkdir $results/reports
 
+# hold delay cells beside the buffers: a delay cell gives twice a small buffer's delay for 1.4 times its area
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_SL]
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
+
 if {[file exists flow/$level/cts.tcl]} {
   source flow/$level/cts.tcl
 }
@@ -39,11 +43,17 @@ estimate_parasitics -placement
 # LVT buffers keep the insertion delay short, since the 5% derates charge it to every path that leaves a partition
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set tree_options [expr {[info exists ::env(PNR_TREE_OPTIONS)] ? $::env(PNR_TREE_OPTIONS) : ""}]
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $tree_buffers {*}$tree_options
+if {[llength [info procs build_clock_tree]]} {
+  build_clock_tree $tree_buffers $tree_options
+} else {
+  clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $tree_buffers {*}$tree_options
+}
 report_cts -out_file $results/reports/cts.rpt
 
 # each SRAM's clock pins hang on a buffer of their own, fed from the parent of the nearest register's leaf net, so the
-# macro is clocked at about the registers' latency and the leaf keeps its load
+# macro is clocked at about the registers' latency and the leaf keeps its load. the buffer is a strong one, since the
+# two clock pins sit at opposite ends of the macro's pin edge.
+set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set index 0
 foreach sram $srams {
   lassign $sram inst iterms registers
@@ -60,14 +70,12 @@ foreach sram $srams {
   }
   set leaf [[$nearest findITerm CLK] getNet]
   set feed $leaf
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   foreach other [$leaf getITerms] {
     if {[$other isOutputSignal] && [[$other getInst] findITerm A] ne "NULL"} {
       set feed [[[$other getInst] findITerm A] getNet]
-      set master [[$other getInst] getMaster]
     }
   }
-  set buffer [odb::dbInst_create $block $master sram_clock_$index]
+  set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
@@ -88,9 +96,18 @@ estimate_parasitics -placement
 report_clock_skew > $results/reports/cts_skew.rpt
 report_clock_latency > $results/reports/cts_latency.rpt
 
-# setup and hold at both corners; the hold margin covers the gap to flat timing and the later ECO's wider uncertainty
 repair_design -slew_margin 20
+
+# ports into gates get their buffer ahead of the timing repair, which then counts its delay, and ports straight into
+# registers after it, since most of those get hold cells there
+buffer_ports_into gates
+
+# setup and hold at both corners; the hold margin covers the gap to flat timing and the later ECO's wider uncertainty
 repair_timing -setup_margin 0 -hold_margin 5
+
+# ends whose setup slack does not cover the margin are taken to zero hold slack, in smaller steps
+repair_timing -hold -hold_margin 0
+buffer_ports_into {gates registers}
 detailed_placement
 check_placement
 

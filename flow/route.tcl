@@ -28,7 +28,7 @@ report_worst_slack -max
 report_worst_slack -min
 if {$repair_on_global_routes} {
   global_route -start_incremental
-  repair_timing -setup_margin 0 -hold_margin 5
+  repair_timing -setup_margin 0 -hold_margin 5 -skip_buffer_removal
   if {$slew_on_global_routes} {
     repair_design
   }
@@ -44,26 +44,59 @@ if {$repair_on_global_routes} {
 # the technology LEF has no antenna rules and the library no diode, so the check stands in for a repair
 check_antennas -report_file $results/reports/antenna.rpt
 
-detailed_route -output_drc $results/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_routing_layer
+proc route_violations {} {
+  set report [open $::results/reports/route_drc.rpt]
+  set count [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+  return $count
+}
 
-# slew and setup once more on the extracted wires, and the nets that changed are routed again; hold keeps the margin
-# that it was given on the global routes. a route left with shorts cannot be extracted, and goes on as it is.
-if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
-  puts "no repair on the extracted wires: $message"
-} else {
+# a call that stops with violations left is continued, since the router picks up where it stopped
+proc route_until_clean {} {
+  for {set call 1} {$call <= 3} {incr call} {
+    detailed_route -output_drc $::results/reports/route_drc.rpt -bottom_routing_layer M2 \
+      -top_routing_layer $::top_routing_layer
+    set violations [route_violations]
+    puts "detailed route call $call: $violations violations"
+    if {$violations == 0} break
+  }
+}
+
+route_until_clean
+
+# slew, setup and hold on the extracted wires, and the nets that changed are routed again, until a round finds nothing
+# left; hold buffers stay, and hold is only taken back to zero. slew is held to 80% of the 110 ps limit here, since
+# sign-off's extraction read up to 20% more slew on long nets than the router's. a route left with shorts cannot be
+# extracted, and goes on as it is.
+set extracted_rounds 3
+set_max_transition 88 [current_design]
+for {set round 1} {$round <= $extracted_rounds} {incr round} {
+  if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+    puts "no repair on the extracted wires: $message"
+    break
+  }
   write_spef $results/route.spef
   read_spef $results/route.spef
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set slews [sta::max_slew_violation_count]
+  puts [format "extracted round %d: setup %.1f ps, hold %.1f ps, slew violations %d" $round $setup $hold $slews]
+  if {$setup >= 0 && $hold >= 0 && $slews == 0} {
+    break
+  }
+  if {$round == $extracted_rounds} {
+    break
+  }
   global_route -start_incremental
-  repair_design -slew_margin 10
-  repair_timing -setup -setup_margin 5
+  buffer_ports_into {gates registers}
+  repair_design
+  repair_timing -setup -setup_margin 5 -skip_buffer_removal
+  repair_timing -hold -hold_margin 0
   detailed_placement
   global_route -end_incremental
-  detailed_route -output_drc $results/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_routing_layer
+  route_until_clean
 }
-set report [open $results/reports/route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $report]]
-close $report
-puts "router violations: $violations"
+puts "router violations: [route_violations]"
 
 # fill every gap in the rows, each threshold voltage with its own implant, then tie the new cells to the supplies
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -41,3 +41,34 @@ proc read_constraints {mode} {
     source $::env(PNR_TOOL_SETTINGS)
   }
 }
+
+# a buffer at every port that switches: a port net that meets logic and no buffer or inverter gets one beside its pin,
+# kept from later repairs
+proc buffer_ports_into {kinds} {
+  set count 0
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$bterm getName] in {core_clk apb_pclk}} continue
+    set buffered 0
+    set logic 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        set buffered 1
+      } elseif {[$master isBlock]} {
+      } elseif {[$master isSequential] ? "registers" in $kinds : "gates" in $kinds} {
+        set logic 1
+      }
+    }
+    if {$buffered || !$logic} continue
+    set box [$bterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -location $location \
+      -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+    incr count
+  }
+  puts "port buffers into [join $kinds { and }]: $count"
+  return $count
+}

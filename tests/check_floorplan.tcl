@@ -123,6 +123,11 @@ foreach bterm [$block getBTerms] {
       set expected left
     } elseif {[regexp {^(xbar_|credit_)} $name]} {
       set expected bottom
+    } elseif {$name eq "core_clk"} {
+      set expected right
+      if {abs($y - $die_height / 2) > 0.1 * $die_height} {
+        lappend misplaced "$name not in the middle of the inner side"
+      }
     } else {
       set expected bottom
       if {$x > 0.2 * $die_width} {
@@ -134,6 +139,8 @@ foreach bterm [$block getBTerms] {
       set bits [dict get {valid 1 data 256 stream 6 last 1 mask 8 retire 1 credit 1 credit_stream 6} $signal]
       set edge [lindex $edges [expr {($index / $bits) % 4}]]
     } elseif {[regexp {^credit_(north|east|south|west)_} $name -> edge]} {
+    } elseif {$name eq "core_clk"} {
+      set edge clock
     } else {
       set edge control
     }
@@ -141,6 +148,11 @@ foreach bterm [$block getBTerms] {
       set expected [expr {$side in {left right} && $y > $die_height / 2 ? $side : "top"}]
     } elseif {$edge in {south west}} {
       set expected [expr {$side in {left right} && $y < $die_height / 2 ? $side : "bottom"}]
+    } elseif {$edge eq "clock"} {
+      set expected top
+      if {abs($x - $die_width / 2) > 0.1 * $die_width} {
+        lappend misplaced "$name not in the middle"
+      }
     } else {
       set expected left
     }

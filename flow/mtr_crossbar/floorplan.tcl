@@ -76,16 +76,21 @@ foreach pin $overflow {
 }
 puts "crossbar pins beyond its top and bottom sides: [llength $overflow]"
 
-# configuration, reset, clock and scan face the west region
+# the clock pin in the middle of the top side, in the channel between the port columns, where the port copies' clock
+# pins also stand
+lappend pins [list core_clk top [expr {[dict get $plan die] / 2 - $crossbar_x}] M5]
+lappend free_placed core_clk
+
+# configuration, reset and scan face the west region
 set control_pins {}
-foreach name [concat core_clk core_rst_n scan_en scan_mode cfg_valid cfg_write \
+foreach name [concat core_rst_n scan_en scan_mode cfg_valid cfg_write \
   [interleave cfg_address] [interleave cfg_wdata] cfg_ready cfg_error [interleave cfg_rdata] [interleave {scan_in scan_out}]] {
   if {$name in $free} {
     lappend control_pins $name
   }
 }
 foreach name $free {
-  if {$name ni $control_pins} {
+  if {$name ni $control_pins && $name ni $free_placed} {
     error "crossbar port $name has no side"
   }
 }

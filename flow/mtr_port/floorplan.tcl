@@ -75,8 +75,12 @@ foreach pin [spread $crossbar_pins [expr {$width - $corner_margin}] $side_pitch 
   lappend pins [list $name bottom $along $layer]
 }
 
-# configuration, reset, clock and scan at the outer end of the bottom side
-set control_pins [concat core_clk core_rst_n scan_en scan_mode cfg_valid cfg_write \
+# the clock pin in the middle of the inner side, facing the channel between the port columns, so that the top's clock
+# trunk reaches all four copies from the die centre. at the crossbar corner its tree crowded the crossbar pins' escape.
+set clock_inset [expr {$height / 2}]
+
+# configuration, reset and scan at the outer end of the bottom side
+set control_pins [concat core_rst_n scan_en scan_mode cfg_valid cfg_write \
   [interleave cfg_address] [interleave cfg_wdata] cfg_ready cfg_error [interleave cfg_rdata] [interleave {scan_in scan_out}]]
 foreach pin [spread $control_pins $corner_margin $side_pitch 1 {M5 M3}] {
   lassign $pin name along layer
@@ -118,6 +122,7 @@ foreach pin [spread $local_pins $start $local_pitch -1 M4] {
   lappend pins [list $name left $along $layer]
 }
 place_pin_list $pins
+place_pin_list [list [list core_clk right $clock_inset M4]]
 
 set unplaced {}
 foreach bterm [$block getBTerms] {
