@@ -102,11 +102,10 @@ repair_design -slew_margin 20
 # registers after it, since most of those get hold cells there
 buffer_ports_into gates
 
-# setup and hold at both corners; the hold margin covers the gap to flat timing and the later ECO's wider uncertainty
-repair_timing -setup_margin 0 -hold_margin 5
-
-# ends whose setup slack does not cover the margin are taken to zero hold slack, in smaller steps
-repair_timing -hold -hold_margin 0
+# setup at both corners, and hold only where it misses by more than 10 ps: on the placed tree's estimates hold read up to
+# 35 ps worse at FF than on the extracted layout, and hold cells put in here stay and cost setup. the extracted wires
+# get the last hold repair.
+repair_timing -setup_margin 0 -hold_margin -10
 buffer_ports_into {gates registers}
 detailed_placement
 check_placement

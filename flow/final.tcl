@@ -8,13 +8,16 @@ file mkdir $results/reports
 # the platform has one set of extraction rules, so both corners read the same parasitics; the router's own options
 # can let a route with faults be extracted
 set extract_options [expr {[info exists ::env(PNR_EXTRACT_OPTIONS)] ? $::env(PNR_EXTRACT_OPTIONS) : ""}]
+set_cut_resistance
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_options
 write_spef $results/final.spef
 read_spef $results/final.spef
 
-# port budgets from the registers' mean arrival on the extracted tree
+# port budgets from the registers' mean arrival on the extracted tree, and the SPEF read again after the loads that the
+# constraints set
 set ::clock_tree_built 1
 read_constraints func
+read_spef $results/final.spef
 
 report_design_area
 report_worst_slack -max

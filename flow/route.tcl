@@ -28,7 +28,7 @@ report_worst_slack -max
 report_worst_slack -min
 if {$repair_on_global_routes} {
   global_route -start_incremental
-  repair_timing -setup_margin 0 -hold_margin 5 -skip_buffer_removal
+  repair_timing -setup_margin 0 -hold_margin -5
   if {$slew_on_global_routes} {
     repair_design
   }
@@ -65,17 +65,18 @@ proc route_until_clean {} {
 route_until_clean
 
 # slew, setup and hold on the extracted wires, and the nets that changed are routed again, until a round finds nothing
-# left; hold buffers stay, and hold is only taken back to zero. slew is held to 80% of the 110 ps limit here, since
-# sign-off's extraction read up to 20% more slew on long nets than the router's. a route left with shorts cannot be
-# extracted, and goes on as it is.
+# left; hold is only taken back to zero. a route left with shorts cannot be extracted, and goes on as it is.
 set extracted_rounds 3
-set_max_transition 88 [current_design]
+set_cut_resistance
 for {set round 1} {$round <= $extracted_rounds} {incr round} {
   if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
     puts "no repair on the extracted wires: $message"
     break
   }
   write_spef $results/route.spef
+
+  # the port budgets follow the extracted tree, and the SPEF is read after the loads that the constraints set
+  read_constraints func
   read_spef $results/route.spef
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -89,8 +90,8 @@ for {set round 1} {$round <= $extracted_rounds} {incr round} {
   }
   global_route -start_incremental
   buffer_ports_into {gates registers}
-  repair_design
-  repair_timing -setup -setup_margin 5 -skip_buffer_removal
+  repair_design -slew_margin 10
+  repair_timing -setup -setup_margin 5
   repair_timing -hold -hold_margin 0
   detailed_placement
   global_route -end_incremental

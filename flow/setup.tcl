@@ -72,3 +72,12 @@ proc buffer_ports_into {kinds} {
   puts "port buffers into [join $kinds { and }]: $count"
   return $count
 }
+
+# via resistance for extraction, in ohms a cut: the technology LEF gives none, so extraction would take vias as shorts.
+# the values are the platform's estimates, V9 as V8.
+proc set_cut_resistance {} {
+  set cuts {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+  dict for {layer ohms} $cuts {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}
