@@ -67,3 +67,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata"]
+reason = "the crossbar's configuration words are read-only counters, cleared by any write, so the write data of the shared configuration bus is not used here"
