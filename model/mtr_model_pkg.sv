@@ -36,6 +36,7 @@ package mtr_model_pkg;
     longint first_out;
     longint last_out;
     bit flushed;
+    bit flush_unknown;
     bit uncertain;
     bit credited;
     longint credit_cycle;
@@ -172,6 +173,7 @@ package mtr_model_pkg;
         flit.delivered = '0;
         flit.lost = '0;
         flit.flushed = 0;
+        flit.flush_unknown = 0;
         flit.uncertain = 1;
         flit.credited = 0;
         held[i][stream].push_back(flit);
@@ -197,6 +199,7 @@ package mtr_model_pkg;
       flit.delivered = '0;
       flit.lost = '0;
       flit.flushed = 0;
+      flit.flush_unknown = 0;
       flit.uncertain = 0;
       flit.credited = 0;
       held[i][stream].push_back(flit);
@@ -251,6 +254,31 @@ package mtr_model_pkg;
           break;
         end
         void'(held[i][s].pop_front());
+      end
+    endfunction
+
+    // Flits of a flush that was ended by enabling the stream again may or may not have been discarded.
+    // A kept flit on an output shows that every such flit ahead of it for that output was discarded.
+    function bit flush_race_before(int i, int s, int o, int first, int last);
+      for (int k = first; k < last; k++) begin
+        mtr_flit flit = held[i][s][k];
+        if (flit.mask[o] && !flit.delivered[o] && !flit.lost[o] && !flit.flushed && !flit.flush_unknown) begin
+          return 0;
+        end
+      end
+      for (int k = first; k < last; k++) begin
+        if (held[i][s][k].flush_unknown) begin
+          held[i][s][k].flush_unknown = 0;
+          held[i][s][k].flushed = 1;
+        end
+      end
+      return 1;
+    endfunction
+
+    // with every pin quiet, a flit of such a flush that has no credit yet was kept
+    function void end_flush_race(int i, int s);
+      for (int k = 0; k < held[i][s].size(); k++) begin
+        held[i][s][k].flush_unknown = 0;
       end
     endfunction
 
@@ -314,6 +342,12 @@ package mtr_model_pkg;
       if (flit.delivered[o]) begin
         fail($sformatf("output %0d: flit %0d of input %0d stream %0d delivered twice", o, number, i, s));
         return;
+      end
+      if (found > expected && flush_race_before(i, s, o, expected, found)) begin
+        expected = found;
+      end
+      if (flit.flush_unknown) begin
+        flit.flush_unknown = 0;
       end
       if (found != expected) begin
         if (reset_window && found > expected) begin
@@ -389,6 +423,10 @@ package mtr_model_pkg;
         fail($sformatf("input %0d stream %0d: upstream credit with no accepted flit outstanding", i, stream));
         return;
       end
+      if (flit.flush_unknown && flit.delivered == '0) begin
+        flit.flushed = 1;
+      end
+      flit.flush_unknown = 0;
       flit.credited = 1;
       flit.credit_cycle = cycle;
       occupancy[i][stream]--;
@@ -439,6 +477,14 @@ package mtr_model_pkg;
       int slot = address[12:7];
       if (write && core_ready && slot < STREAMS && address[6:2] == WORD_CONTROL && write_data[1:0] == 2'b10) begin
         start_flush(i, slot);
+      end else if (write && core_ready && slot < STREAMS && address[6:2] == WORD_CONTROL && flush[i][slot] &&
+                   !enable[i][slot]) begin
+        for (int k = 0; k < held[i][slot].size(); k++) begin
+          if (held[i][slot][k].flushed && !held[i][slot][k].credited) begin
+            held[i][slot][k].flushed = 0;
+            held[i][slot][k].flush_unknown = 1;
+          end
+        end
       end
     endfunction
 

@@ -164,9 +164,12 @@ module dodger_mtr_tb;
   );
 
   // clocks
+  real stated_period;
+
   initial begin
     core_period = 0.68;
     void'($value$plusargs("period_ns=%f", core_period));
+    stated_period = core_period;
     forever begin
       #(core_period / 2.0);
       core_clk = ~core_clk;
@@ -257,6 +260,17 @@ module dodger_mtr_tb;
 
   function automatic int random_range(int low, int high);
     return low + int'(random_next() % (high - low + 1));
+  endfunction
+
+  // Payload pins carry noise while their valid is low, from a generator of their own so that the
+  // traffic of a run does not change with it.
+  int unsigned noise_state = 32'h2545_f491;
+
+  function automatic int unsigned noise_next();
+    noise_state ^= noise_state << 13;
+    noise_state ^= noise_state >> 17;
+    noise_state ^= noise_state << 5;
+    return noise_state;
   endfunction
 
   function automatic logic [DATA_BITS-1:0] flit_data(int i, int s, int unsigned number);
@@ -370,6 +384,9 @@ module dodger_mtr_tb;
           end
         end
       end
+      if (!credit_next[o]) begin
+        credit_stream_next[o] = STREAM_BITS'(noise_next());
+      end
     end
   endfunction
 
@@ -415,6 +432,12 @@ module dodger_mtr_tb;
             break;
           end
         end
+      end
+      if (!valid_next[i]) begin
+        int unsigned noise = noise_next();
+        last_next[i] = noise[31];
+        stream_next[i] = STREAM_BITS'(noise);
+        data_next[i] = {DATA_BITS / 32{noise}};
       end
     end
   endfunction
@@ -505,7 +528,7 @@ module dodger_mtr_tb;
             apb_result_wait = apb_wait;
             apb_accesses++;
             apb_cycles += apb_wait + 2;
-            if (apb_wait > 14 && !apb_disturbed) begin
+            if (apb_wait > 14 && !apb_disturbed && core_period == stated_period) begin
               fail($sformatf("apb access to %h took %0d cycles from its setup phase", apb_request_address, apb_wait + 2));
             end
             apb_psel <= 0;
@@ -644,6 +667,12 @@ module dodger_mtr_tb;
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge core_clk);
+  endtask
+
+  // The interface allows a core clock as slow as the APB clock. The new period starts at the next edge.
+  task automatic set_core_period(real period);
+    @(posedge core_clk);
+    core_period = period;
   endtask
 
   // every pin quiet long enough that nothing is left in flight
@@ -1163,14 +1192,14 @@ module dodger_mtr_tb;
     check_register(port_address(4, WORD_ACCEPTED));
 
     // a one-flit downstream region: each flit waits for the credit of the one before
-    open_stream(5, 3, 8'h08, 0, 16, 3, 1);
-    send(5, 3, 60);
+    open_stream(5, 11, 8'h01, 0, 16, 3, 1);
+    send(5, 11, 60);
     wait_cycles(100);
     open_window();
     wait_cycles(520);
     close_window();
-    if (window_count[3] < 520 / (CREDIT_TO_OUTPUT + 1) - 1) begin
-      fail($sformatf("one-flit downstream region: %0d flits in 520 cycles, expected %0d", window_count[3],
+    if (window_count[0] < 520 / (CREDIT_TO_OUTPUT + 1) - 1) begin
+      fail($sformatf("one-flit downstream region: %0d flits in 520 cycles, expected %0d", window_count[0],
                      520 / (CREDIT_TO_OUTPUT + 1)));
     end
     drain();
@@ -1246,6 +1275,12 @@ module dodger_mtr_tb;
     model.end_reset_window();
     wait_cycles(30);
     check_register(port_address(0, WORD_PORT_CONTROL), 1);
+
+    // with scan_mode high the reset comes straight from its pin, so the core stays in reset
+    scan_mode = 1;
+    wait_cycles(60);
+    check_register(port_address(0, WORD_PORT_CONTROL), 1);
+    scan_mode = 0;
     stop_senders();
     wait_cycles(40);
 
@@ -1326,6 +1361,7 @@ module dodger_mtr_tb;
     logic [31:0] previous;
     logic [31:0] current;
     real delays [3] = '{2.0, 12.0, 31.0};
+    real slow_delays [4] = '{1.0, 4.0, 9.0, 14.0};
     enable_ports();
     random_receivers(50, 100);
     random_senders(70, 100);
@@ -1371,6 +1407,34 @@ module dodger_mtr_tb;
       check_register(stream_address(1, 7, WORD_TABLE));
       check_register(stream_address(0, 1, WORD_TABLE));
     end
+
+    // The same cuts with the core clock as slow as the APB clock and the shortest APB reset. The core
+    // side may still run the cut write when the slave leaves reset, and the read that starts at once
+    // must wait for it and return the old or the new word.
+    set_core_period(10.0);
+    for (int k = 0; k < 4; k++) begin
+      logic [31:0] value = table_word(8'h01, 0, 12 + k, 7);
+      read_register(stream_address(1, 7, WORD_TABLE), previous);
+      repeat (4) @(posedge apb_pclk);
+      start_background_access(1, stream_address(1, 7, WORD_TABLE), value);
+      wait (apb_phase == 2);
+      #(slow_delays[k]);
+      apb_presetn = 0;
+      wait (background_done);
+      repeat (4) @(posedge apb_pclk);
+      #(9.5);
+      apb_presetn = 1;
+      poll_register(stream_address(1, 7, WORD_TABLE), current);
+      if (current === value) begin
+        void'(model.access(1, stream_address(1, 7, WORD_TABLE), value, unused));
+      end else if (current !== previous) begin
+        fail($sformatf("table write cut by an apb reset at a slow core clock left %h (previous %h, written %h)", current,
+                       previous, value));
+      end
+      check_register(stream_address(1, 7, WORD_TABLE));
+    end
+    set_core_period(stated_period);
+
     stop_senders();
     drain();
     check_open_streams();
@@ -1430,55 +1494,55 @@ module dodger_mtr_tb;
     enable_ports();
     receivers_free();
     open_stream(0, 0, 8'h10, 0, 32, 0, 16);
-    open_stream(1, 3, 8'h05, 0, 20, 3, 12);
+    open_stream(2, 3, 8'h05, 0, 20, 3, 12);
     send(0, 0, ENDLESS);
-    send(1, 3, ENDLESS);
+    send(2, 3, ENDLESS);
     wait_cycles(300);
 
     // disable in mid-traffic with a branch stalled, so the stream is not empty
     receive_stall[2][3] = 1;
     wait_cycles(150);
-    send_hold[1] = 1;
+    send_hold[2] = 1;
     wait_cycles(2);
-    write_register(stream_address(1, 3, WORD_CONTROL), 0);
-    check_stream(1, 3);
-    write_register(stream_address(1, 3, WORD_TABLE), table_word(8'h60, 40, 30, 7), 1);
-    write_register(stream_address(1, 3, WORD_CREDIT + 2), 12, 1);
+    write_register(stream_address(2, 3, WORD_CONTROL), 0);
+    check_stream(2, 3);
+    write_register(stream_address(2, 3, WORD_TABLE), table_word(8'h60, 40, 30, 7), 1);
+    write_register(stream_address(2, 3, WORD_CREDIT + 2), 12, 1);
 
     // flits for the disabled stream are dropped and counted
-    send_credit[1][3] += 3;
-    send_hold[1] = 0;
+    send_credit[2][3] += 3;
+    send_hold[2] = 0;
     wait_cycles(60);
-    check_register(port_address(1, WORD_DROPPED));
-    check_register(port_address(1, WORD_OVERFLOWED));
-    send_left[1][3] = 0;
+    check_register(port_address(2, WORD_DROPPED));
+    check_register(port_address(2, WORD_OVERFLOWED));
+    send_left[2][3] = 0;
 
     // the old tree drains, and its counters return to the downstream region size previous the rewrite
     receive_stall[2][3] = 0;
-    wait_stream_empty(1, 3);
+    wait_stream_empty(2, 3);
     data = 0;
     while (data[0] == 0) begin
-      poll_register(stream_address(1, 3, WORD_STATUS), data);
+      poll_register(stream_address(2, 3, WORD_STATUS), data);
     end
     data = 0;
     while (data != 12) begin
-      poll_register(stream_address(1, 3, WORD_CREDIT + 0), data);
+      poll_register(stream_address(2, 3, WORD_CREDIT + 0), data);
     end
     data = 0;
     while (data != 12) begin
-      poll_register(stream_address(1, 3, WORD_CREDIT + 2), data);
+      poll_register(stream_address(2, 3, WORD_CREDIT + 2), data);
     end
-    check_stream(1, 3);
+    check_stream(2, 3);
 
     // new fork, region and downstream stream
-    write_register(stream_address(1, 3, WORD_TABLE), table_word(8'h60, 40, 30, 7));
-    write_register(stream_address(1, 3, WORD_CREDIT + 5), 20);
-    write_register(stream_address(1, 3, WORD_CREDIT + 6), 20);
+    write_register(stream_address(2, 3, WORD_TABLE), table_word(8'h60, 40, 30, 7));
+    write_register(stream_address(2, 3, WORD_CREDIT + 5), 20);
+    write_register(stream_address(2, 3, WORD_CREDIT + 6), 20);
     add_receiver(5, 7, 20);
     add_receiver(6, 7, 20);
-    write_register(stream_address(1, 3, WORD_CONTROL), 1);
-    send_credit[1][3] = 30;
-    send(1, 3, ENDLESS);
+    write_register(stream_address(2, 3, WORD_CONTROL), 1);
+    send_credit[2][3] = 30;
+    send(2, 3, ENDLESS);
     wait_cycles(400);
 
     // stream slots beyond the table, unmapped words and read-only words
@@ -1528,6 +1592,25 @@ module dodger_mtr_tb;
     drain();
     check_open_streams();
     check_counters();
+
+    // A flush ended early by enabling the stream again. With the core clock as slow as the APB clock the
+    // second write lands while unread flits are still being discarded. Those not yet discarded stay and
+    // wait for the credit of their stalled branch.
+    open_stream(5, 4, 8'h0a, 0, 96, 9, 8);
+    receive_stall[3][9] = 1;
+    send(5, 4, 96);
+    wait_senders();
+    settle();
+    set_core_period(10.0);
+    write_register(stream_address(5, 4, WORD_CONTROL), 2);
+    write_register(stream_address(5, 4, WORD_CONTROL), 1);
+    set_core_period(stated_period);
+    settle();
+    model.end_flush_race(5, 4);
+    check_stream(5, 4);
+    receive_stall[3][9] = 0;
+    drain();
+    check_stream(5, 4);
 
     // statistics clear on a write
     for (int p = 0; p < PORTS; p++) begin
@@ -1712,59 +1795,84 @@ module dodger_mtr_tb;
     check_counters();
   endtask
 
+  // Streams first to first + count - 1 of input i hold one flit each and no credit. Their neighbours on the
+  // given outputs return a credit for downstream stream d in one cycle, and the picks must take the streams
+  // in order.
+  task automatic check_pick_order(int i, int first, int count, logic [PORTS-1:0] outputs, int d);
+    longint first_credit;
+    order_input = i;
+    order_seen.delete();
+    for (int o = 0; o < PORTS; o++) begin
+      if (outputs[o]) begin
+        inject_left[o] = 4;
+        inject_stream[o] = d;
+      end
+    end
+    inject_first = 1;
+    wait_cycles(8);
+    first_credit = inject_cycle;
+    settle();
+    if (order_first_cycle - first_credit > CREDIT_TO_OUTPUT) begin
+      fail($sformatf("input %0d: first flit on its output pin %0d cycles after the first credit, limit %0d", i,
+                     order_first_cycle - first_credit, CREDIT_TO_OUTPUT));
+    end
+    order_input = -1;
+    if (order_seen.size() != count) begin
+      fail($sformatf("input %0d: %0d of %0d flits left after their first credit", i, order_seen.size(), count));
+    end
+    foreach (order_seen[k]) begin
+      if (order_seen[k] != first + k) begin
+        fail($sformatf("input %0d: pick %0d went to stream %0d, round robin gives %0d", i, k, order_seen[k], first + k));
+        break;
+      end
+    end
+  endtask
+
+  // a stream enabled with its counters at 0, which the neighbours raise to 4
+  task automatic open_stream_without_credit(int i, int s, int branch, int base, int downstream);
+    write_register(stream_address(i, s, WORD_TABLE), table_word(8'(1 << branch), base, 8, downstream));
+    write_register(stream_address(i, s, WORD_CONTROL), 1);
+    add_receiver(branch, downstream, 4);
+    add_sender(i, s, 8);
+    open_input.push_back(i);
+    open_stream_id.push_back(s);
+  endtask
+
   // every stream slot of every input, each port's words, and the pick order after reset
   task automatic test_sweep();
     int overflow_stream [PORTS];
-    longint first_credit;
     enable_ports();
     receivers_free();
 
     // the first picks after reset: streams 0..7 of an input get their first credit in one cycle
     for (int i = 0; i < PORTS; i++) begin
       for (int s = 0; s < 8; s++) begin
-        write_register(stream_address(i, s, WORD_TABLE), table_word(8'(1 << s), 8 * s, 8, i));
-        write_register(stream_address(i, s, WORD_CONTROL), 1);
-        add_receiver(s, i, 4);
-        add_sender(i, s, 8);
-        open_input.push_back(i);
-        open_stream_id.push_back(s);
+        open_stream_without_credit(i, s, s, 8 * s, i);
       end
       for (int s = 7; s >= 0; s--) begin
         send(i, s, 1);
       end
       wait_senders();
       settle();
-      order_input = i;
-      order_seen.delete();
-      for (int o = 0; o < PORTS; o++) begin
-        inject_left[o] = 4;
-        inject_stream[o] = i;
-      end
-      inject_first = 1;
-      wait_cycles(8);
-      first_credit = inject_cycle;
-      settle();
-      if (order_first_cycle - first_credit > CREDIT_TO_OUTPUT) begin
-        fail($sformatf("input %0d: first flit on its output pin %0d cycles after the first credit, limit %0d", i,
-                       order_first_cycle - first_credit, CREDIT_TO_OUTPUT));
-      end
-      order_input = -1;
-      if (order_seen.size() != 8) begin
-        fail($sformatf("input %0d: %0d of 8 flits left after their first credit", i, order_seen.size()));
-      end
-      foreach (order_seen[k]) begin
-        if (order_seen[k] != k) begin
-          fail($sformatf("input %0d: pick %0d after reset went to stream %0d, round robin gives %0d", i, k, order_seen[k], k));
-          break;
-        end
-      end
+      check_pick_order(i, 0, 8, 8'hff, i);
     end
 
-    // streams 8..15 of every input, one branch each on a different output than streams 0..7 would give
+    // Streams 8..15 of every input, one branch each on a different output than streams 0..7 would give,
+    // and their regions in reverse order, so that region bases do not follow stream numbers. Stream 8 goes
+    // alone, so that the round robin starts at stream 9 when the other seven get their credit.
     for (int i = 0; i < PORTS; i++) begin
+      logic [PORTS-1:0] first_branch;
       for (int s = 8; s < STREAMS; s++) begin
-        open_stream(i, s, 8'(1 << ((s + i + 4) % PORTS)), 8 * s, 8, 8 + i, 4);
+        open_stream_without_credit(i, s, (s + i + 4) % PORTS, 8 * (STREAMS + 7 - s), 8 + i);
       end
+      for (int s = STREAMS - 1; s >= 8; s--) begin
+        send(i, s, 1);
+      end
+      wait_senders();
+      settle();
+      first_branch = 8'(1 << ((8 + i + 4) % PORTS));
+      check_pick_order(i, 8, 1, first_branch, 8 + i);
+      check_pick_order(i, 9, STREAMS - 9, ~first_branch, 8 + i);
     end
 
     // all 128 streams at random rates with stalls that come and go
