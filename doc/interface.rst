@@ -328,8 +328,11 @@ APB3 slave
 
 The slave serves one access at a time. It adds wait states (``apb_pready`` at 0
 in the access phase) while the access crosses into the core domain and back.
-With the core domain ready and no reset in between, an access completes within
-16 ``apb_pclk`` cycles of its setup phase. ``apb_pslverr`` is valid in the cycle
+With the core domain ready, no reset in between and ``core_clk`` at its 680 ps
+period, an access completes within 16 ``apb_pclk`` cycles of its setup phase.
+The crossing costs core cycles as well, so with ``core_clk`` as slow as
+``apb_pclk`` an access takes up to 22 ``apb_pclk`` cycles (19 without a
+preceding APB reset). ``apb_pslverr`` is valid in the cycle
 in which ``apb_pready`` is 1. An access that ends with ``apb_pslverr`` changes
 no register, and a failed read returns 0. Writes carry all 32 bits. Reads have
 no side effects.
