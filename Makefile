@@ -9,6 +9,8 @@ all: place
 include tools/synth.mk
 include tools/pnr.mk
 include tools/eqcheck.mk
+include tools/scan_sim.mk
+include tools/reset_sim.mk
 include tb/tb.mk
 include formal/model.mk
 
@@ -16,9 +18,10 @@ synth: $(foreach level,$(LEVELS),build/$(level)/synth.v)
 
 place: $(foreach level,$(LEVELS),build/$(level)/place.odb)
 
-# checks of every landing: function at every level, the flow at full size, the early sign-off on each placed
-# database, equivalence of the last netlist and the floorplan and scan targets
-ci: ci-function place ci-early eqcheck check-floorplan
+# checks of every landing: function at every level, the flow at full size through routing and GDS with its checks,
+# the early sign-off on each placed database, equivalence of the routed netlist, the floorplan and scan targets, the
+# scan shift and the outputs after reset
+ci: ci-function finish check-flow ci-early eqcheck check-floorplan scan-sim reset-sim
 
 # mutants are drawn at the top, whose RTL holds every module; the partitions run the same bench where they stand
 ci-function:
