@@ -1,7 +1,7 @@
 THREADS ?= 4
 
-# the last netlist of the layout flow, final.v once routing is part of it
-EQCHECK_NETLIST ?= place.v
+# the last netlist of the layout flow
+EQCHECK_NETLIST ?= final.v
 EQCHECK_WALL ?= 1800
 
 EQCHECK_SOURCES = rtl/mtr_pkg.sv $(filter-out rtl/mtr_pkg.sv,$(sort $(wildcard rtl/*.sv)))

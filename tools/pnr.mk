@@ -133,3 +133,23 @@ finish: $(foreach level,$(LEVELS),build/$(level)/final.gds build/$(level)/final.
 
 .PHONY: finish
 .PRECIOUS: build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef build/%/final.gds
+
+# the routed layout of every level: constraints, macros, supplies, wires, router violations and slack, and once a bad input
+check-flow: $(foreach level,$(LEVELS),build/$(level)/final.odb build/$(level)/final.spef)
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  LEVEL=$$level DATABASE=build/$$level/final.odb SPEF=build/$$level/final.spef LOG=build/$$level/final.log \
+	    DRC=build/$$level/reports/route_drc.rpt laypnr -threads $(THREADS) -no_splash -exit tests/check_flow.tcl \
+	    > build/$$level/check_flow.log 2>&1 || failed=1; \
+	  grep -E "^(FAIL|open|FLOW CHECK)" build/$$level/check_flow.log || { echo "$$level: no verdict"; failed=1; }; \
+	done; \
+	if LEVEL=mtr_crossbar DATABASE=build/mtr_crossbar/final.odb SPEF=build/mtr_crossbar/final.spef \
+	    LOG=build/mtr_crossbar/final.log DRC=build/mtr_crossbar/reports/route_drc.rpt CASE=tests/cases/mtr_crossbar_open_wires.tcl \
+	    laypnr -threads $(THREADS) -no_splash -exit tests/check_flow.tcl > build/mtr_crossbar/check_flow_case.log 2>&1; then \
+	  echo "tests/cases/mtr_crossbar_open_wires.tcl passed the check"; failed=1; \
+	else \
+	  echo "tests/cases/mtr_crossbar_open_wires.tcl rejected: $$(grep -c '^FAIL' build/mtr_crossbar/check_flow_case.log) checks failed"; \
+	fi; \
+	exit $$failed
+
+.PHONY: check-flow

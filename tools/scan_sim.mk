@@ -4,8 +4,8 @@ SCAN_SIM_DIR := build/scan_sim
 SCAN_SIM_THREADS ?= 2
 SCAN_SIM_TIMEOUT ?= 1200
 
-# each level is taken placed, and the top's partitions routed, because the top is placed on their routed views
-SCAN_SIM_STAGE ?= place
+# each level is taken routed, the top with its routed partitions
+SCAN_SIM_STAGE ?= final
 SCAN_SIM_PARTITION_STAGE ?= final
 SCAN_SIM_PARTITIONS = mtr_port mtr_crossbar
 
