@@ -13,6 +13,7 @@ include tools/scan_sim.mk
 include tools/reset_sim.mk
 include tb/tb.mk
 include formal/model.mk
+include tests/targets.mk
 
 synth: $(foreach level,$(LEVELS),build/$(level)/synth.v)
 

@@ -1,0 +1,101 @@
+set figure_lines {}
+set failures 0
+
+proc figure {name value} {
+  puts "$name $value"
+  lappend ::figure_lines "$name $value"
+}
+
+proc verdict {name ok text} {
+  set word [expr {$ok ? "PASS" : "FAIL"}]
+  puts "$word $name: $text"
+  lappend ::figure_lines "$name $word"
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+# the figures file is written last, so that a check that stops half way leaves none behind
+proc finish {} {
+  if {[info exists ::env(FIGURES)]} {
+    file mkdir [file dirname $::env(FIGURES)]
+    set channel [open $::env(FIGURES) w]
+    puts $channel [join $::figure_lines \n]
+    close $channel
+  }
+  exit [expr {$::failures ? 1 : 0}]
+}
+
+# a missing input fails every target that the check judges
+proc require_file {path targets} {
+  if {![file exists $path]} {
+    foreach target $targets {
+      verdict $target 0 "$path does not exist"
+    }
+    finish
+  }
+}
+
+proc microns {value} {
+  return [expr {double($value) / [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
+}
+
+proc master_area {master} {
+  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# fill, tap, decap and end cells carry no logic and are left out of every count
+proc cell_kind {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return macro
+  }
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}
+      || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+    return physical
+  }
+  return cell
+}
+
+# figures that an earlier check wrote for another level
+proc read_figures {path} {
+  set channel [open $path]
+  set figures [dict create]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+) (.+)$} $line -> name value]} {
+      dict set figures $name $value
+    }
+  }
+  close $channel
+  return $figures
+}
+
+# cell libraries of one corner, with the SRAM view last because it is in ns. where the kit has two releases of a
+# library, the earlier is read, as the flow's corner scenes do.
+proc read_corner_libraries {corner} {
+  set platform $::env(FLOW_HOME)/platforms/asap7
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+    }
+  }
+  read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+}
+
+# driven nets that the parasitics leave out, wholly or in part. an output pin that drives no net, such as an adder's
+# unused carry, has nothing to annotate.
+proc unannotated_nets {} {
+  with_output_to_variable report {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found \d+ unannotated drivers\.(.*)Found \d+ partially unannotated drivers\.(.*)$} $report \
+      -> whole part]} {
+    error "no count of unannotated drivers in: [string range $report 0 200]"
+  }
+  set missing {}
+  foreach name [regexp -all -inline {\S+} "$whole $part"] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin net] ne "NULL"} {
+      lappend missing $name
+    }
+  }
+  return $missing
+}

@@ -1,0 +1,107 @@
+TARGET_STAGE ?= final
+TOP_STAGE ?= $(TARGET_STAGE)
+TARGETS_OUT = build/targets
+FLAT_OUT = build/flat
+
+# a check writes its log and figures under its name, and fails when it leaves no verdict or figure line
+define run_check
+check() { \
+  name=$$1; shift; rm -f $$out/$$name.txt; \
+  env FIGURES=$$out/$$name.txt "$$@" > $$out/$$name.log 2>&1 || failed=1; \
+  grep -E "^(PASS|FAIL|FIGURE) " $$out/$$name.log || \
+    { echo "FAIL $$name: no verdict, see $$out/$$name.log"; failed=1; }; \
+}
+endef
+
+# a bad input must fail its own target on what was measured, since a missing input proves nothing about the case
+define expect_failure
+expect() { \
+  name=$$1; target=$$2; shift 2; \
+  env FIGURES=$$out/$$name.txt "$$@" > $$out/$$name.log 2>&1; \
+  verdict=$$(grep "^FAIL $$target:" $$out/$$name.log); \
+  if [ -n "$$verdict" ] && ! echo "$$verdict" | grep -q "does not exist"; then \
+    echo "$$name rejected: $$verdict"; \
+  else \
+    echo "$$name was not rejected by $$target, see $$out/$$name.log"; failed=1; \
+  fi; \
+}
+endef
+
+# the targets that sign-off does not measure, read from the databases that exist without rebuilding any
+targets:
+	@out=$(TARGETS_OUT); mkdir -p $$out; failed=0; \
+	$(run_check); \
+	for level in $(LEVELS); do \
+	  stage=$(TARGET_STAGE); \
+	  if [ $$level = dodger_mtr ]; then stage=$(TOP_STAGE); fi; \
+	  spef=; \
+	  if [ $$stage = final ]; then spef=build/$$level/final.spef; fi; \
+	  check $$level.cells env LEVEL=$$level DATABASE=build/$$level/$$stage.odb $(PNR) tests/target_cells.tcl; \
+	  for corner in SS FF; do \
+	    lower=$$(echo $$corner | tr A-Z a-z); \
+	    check $$level.clock_$$lower env LEVEL=$$level CORNER=$$corner DATABASE=build/$$level/$$stage.odb SPEF=$$spef \
+	      $(PNR) tests/target_clock.tcl; \
+	  done; \
+	  if [ $$level = dodger_mtr ]; then \
+	    check $$level.channels env DATABASE=build/$$level/$$stage.odb $(PNR) tests/target_channels.tcl; \
+	    check $$level.ir tclsh tests/target_ir.tcl; \
+	  else \
+	    check $$level.utilization_start env LEVEL=$$level STAGE=start DATABASE=build/$$level/scan.odb \
+	      $(PNR) tests/target_utilization.tcl; \
+	    check $$level.utilization_final env LEVEL=$$level STAGE=final DATABASE=build/$$level/$$stage.odb \
+	      $(PNR) tests/target_utilization.tcl; \
+	  fi; \
+	  cat $$(ls $$out/$$level.*.txt 2>/dev/null) > $$out/$$level.txt; \
+	done; \
+	exit $$failed
+
+# each target check once on a bad input
+targets-cases:
+	@out=$(TARGETS_OUT)/cases; mkdir -p $$out; failed=0; \
+	$(expect_failure); \
+	port=build/mtr_port/$(TARGET_STAGE).odb; \
+	LEVEL=mtr_port DATABASE=build/mtr_port/missing.odb $(PNR) tests/target_cells.tcl > $$out/missing_database.log 2>&1; \
+	if verdict=$$(grep "^FAIL slvt: .* does not exist" $$out/missing_database.log); then \
+	  echo "missing_database rejected: $$verdict"; \
+	else \
+	  echo "missing_database was not rejected, see $$out/missing_database.log"; failed=1; \
+	fi; \
+	expect mtr_port_slvt_swap slvt env LEVEL=mtr_port DATABASE=$$port CASE=tests/cases/mtr_port_slvt_swap.tcl \
+	  $(PNR) tests/target_cells.tcl; \
+	expect mtr_port_extra_hold_buffers hold_buffers env LEVEL=mtr_port DATABASE=$$port \
+	  CASE=tests/cases/mtr_port_extra_hold_buffers.tcl $(PNR) tests/target_cells.tcl; \
+	expect mtr_port_grown_netlist utilization_start env LEVEL=mtr_port STAGE=start DATABASE=build/mtr_port/scan.odb \
+	  CASE=tests/cases/mtr_port_grown_netlist.tcl $(PNR) tests/target_utilization.tcl; \
+	expect mtr_port_weak_clock_leaf skew_ss env LEVEL=mtr_port CORNER=SS DATABASE=$$port \
+	  SPEF=$$([ $(TARGET_STAGE) = final ] && echo build/mtr_port/final.spef) \
+	  CASE=tests/cases/mtr_port_weak_clock_leaf.tcl $(PNR) tests/target_clock.tcl; \
+	expect dodger_mtr_wide_channel channels env DATABASE=build/dodger_mtr/$(TOP_STAGE).odb \
+	  CASE=tests/cases/dodger_mtr_wide_channel.tcl $(PNR) tests/target_channels.tcl; \
+	runs=$$out/ir_over_budget; rm -rf $$runs; cp -r tests/cases/ir_over_budget $$runs; \
+	for level in $(LEVELS); do touch $$runs/$$level/final.def; done; sleep 1; touch $$runs/*/report.json; \
+	expect ir_over_budget ir_share env SIGNOFF_RUNS=$$runs LAYOUTS=$$runs tclsh tests/target_ir.tcl; \
+	expect ir_no_report ir_share env SIGNOFF_RUNS=$$out/no_runs tclsh tests/target_ir.tcl; \
+	exit $$failed
+
+# flat timing of the routed levels, one mode and corner a session
+flat-timing:
+	@out=$(FLAT_OUT); mkdir -p $$out; failed=0; \
+	$(run_check); \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    check $${mode}_$$(echo $$corner | tr A-Z a-z) env MODE=$$mode CORNER=$$corner $(PNR) tests/flat_timing.tcl; \
+	  done; \
+	done; \
+	tclsh tests/flat_summary.tcl $$out > $$out/summary.txt || failed=1; \
+	cat $$out/summary.txt; \
+	exit $$failed
+
+# a copy's parasitics read onto the wrong instance must leave nets unannotated
+flat-timing-case:
+	@out=$(FLAT_OUT)/cases; mkdir -p $$out; failed=0; \
+	$(expect_failure); \
+	expect swapped_copy annotation env MODE=func CORNER=SS CASE=tests/cases/flat_swapped_copy.tcl \
+	  $(PNR) tests/flat_timing.tcl; \
+	exit $$failed
+
+.PHONY: targets targets-cases flat-timing flat-timing-case
