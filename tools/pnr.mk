@@ -54,11 +54,6 @@ build/%/$(1).png: build/%/$(1).def flow/image.tcl
 endef
 $(foreach stage,place final,$(eval $(call picture,$(stage))))
 
-pictures: OpenROAD reads the placed or the finished DEF
-build/%/place.png build/%/final.png: build/%/$$(basename $$(@F)).def flow/image.tcl
-	LEVEL=$* STAGE=$(basename $(@F)) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl \
-	  > build/$*/image_$(basename $(@F)).log 2>&1 || (tail -20 build/$*/image_$(basename $(@F)).log; exit 1)
-
 pictures: $(foreach level,$(LEVELS),build/$(level)/place.png)
 
 .PHONY: views pictures
