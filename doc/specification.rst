@@ -28,6 +28,10 @@ about 370,000 placed instances and 32 two-port SRAM macros. Figures below that
 depend on SRAM timing are estimates, because the macro has a typical timing
 view only, derated by 10%.
 
+The RTL of revision A0 is frozen. A later RTL change needs a reason from a
+sign-off report, a review finding or a failing test, and is recorded with it in
+the runs. The outlines that the freeze fixes are given under Outlines.
+
 Units
 =====
 
@@ -712,10 +716,48 @@ Every level uses one set of routing tracks, with M3, M4 and M5 starting at
 0.012 um. The partitions stand at positions that keep their M3, M4 and M5 pins
 on the top's tracks in every orientation.
 
-The outlines at the present netlists differ from the trial figures. At
-``STREAMS`` = 16 the port partition is 150.066 x 96.930 um (runs table, run 34)
-and the crossbar 224.9 x 94.5 um (runs table, run 36). The die follows from them
-when the top is placed again.
+RTL freeze fixed the outlines below, which the floorplan scripts derive from the
+synthesized netlists at ``STREAMS`` = 16 and the utilization targets (63% for
+the port partitions, 60% for the crossbar). Coordinates are the lower left and
+upper right corners on the die, in um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 22 42
+
+   * - Outline
+     - Orientation
+     - Size (um)
+     - Place on the die (um)
+   * - die
+     -
+     - 362.880 x 362.880
+     - core 0.54 inside the die edge, 361.80 x 361.80
+   * - ``u_port_north``
+     - R0
+     - 150.066 x 96.930
+     - 25.344, 240.624 to 175.410, 337.554
+   * - ``u_port_east``
+     - MY
+     - 150.066 x 96.930
+     - 187.350, 240.624 to 337.416, 337.554
+   * - ``u_port_west``
+     - MX
+     - 150.066 x 96.930
+     - 25.344, 25.254 to 175.410, 122.184
+   * - ``u_port_south``
+     - R180
+     - 150.066 x 96.930
+     - 187.350, 25.254 to 337.416, 122.184
+   * - ``u_crossbar``
+     - R0
+     - 224.856 x 94.500
+     - 68.976, 134.160 to 293.832, 228.660
+
+Each port partition's core (148.99 x 95.85 um) holds its cells and SRAMs at
+62.9% and the crossbar's (223.78 x 93.42 um) at 60.0%. The channels are 11.94
+um between the port columns and 11.96 and 11.98 um above and below the
+crossbar.
 
 The synthesized figures below are those of the first synthesis at SS, with
 SRAM macros included in the area. Routed figures are those of the final stage of
@@ -786,11 +828,11 @@ the M3 and M5 tracks (a pitch of 0.0514 um) and 50% of the M4 tracks (0.096 um).
      - M5, M3
      - 58.8 um
    * - bottom, outer end
-     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_mode``, configuration
-       bus, 16 scan inputs and outputs
-     - 118
+     - ``core_rst_n``, ``scan_en``, ``scan_mode``, configuration bus, 16 scan
+       inputs and outputs
+     - 117
      - M5, M3
-     - 6.1 um
+     - 6.0 um
    * - top
      - Array port: inbound flit, upstream credit, outbound flit, returned
        credit, each pin over its partner among the crossbar pins
@@ -802,11 +844,11 @@ the M3 and M5 tracks (a pitch of 0.0514 um) and 50% of the M4 tracks (0.096 um).
      - 542
      - M4
      - 52 um
-   * - right
-     - none
-     - 0
-     -
-     -
+   * - right, middle
+     - ``core_clk``
+     - 1
+     - M4
+     - 
 
 An array pin stands straight over the crossbar pin that carries the same bit,
 so the feedthroughs run straight across the partition. Each copy has one port on
@@ -827,8 +869,11 @@ Each crossbar pin on its top and bottom sides stands at the position of its
 partner on the port copy above or below, so bit b of a port faces bit b of the
 crossbar. With the trial outlines all 2,288 pins of each side fall within it.
 A pin that falls beyond a corner enters the left or right side on M4, in the
-same order. The clock, reset, scan and configuration pins are at the middle of
-the crossbar's left side, facing the west region.
+same order. The reset, scan and configuration pins are at the middle of the
+crossbar's left side, facing the west region. Its clock pin is in the middle of
+its top side, where the channel between the port columns meets it, so the four
+port copies' clock pins (each in the middle of the copy's inner side) and the
+crossbar's lie within about 60 um of the die centre.
 
 Crossbar bit slices
 -------------------
@@ -876,17 +921,20 @@ whitespace near the SRAM inputs and the partition edges for the ECO.
 Clock tree
 ==========
 
-``core_clk`` enters at the middle of the west edge. Each partition has its clock
-pin with its configuration, reset and scan pins, at the outer end of a port
-partition's bottom side (R0 frame) and at the middle of the crossbar's left
-side. The clock pins of ``u_port_north``, ``u_port_west`` and ``u_crossbar``
-therefore face the west region, and those of ``u_port_east`` and
-``u_port_south`` the east region. The top tree feeds the first three from the
-west region, reaches the east region along the crossbar row, and drives the edge
-band registers around the perimeter. Each partition builds its own tree. The top
-balances its leaves to the insertion delays in the partitions' timing views and
-pads the partition branches to match the edge band, whose corners are its latest
-leaves.
+``core_clk`` enters at the middle of the west edge. The partitions' clock pins
+stand near the die centre: each port copy's in the middle of its inner side,
+facing the channel between the port columns, and the crossbar's in the middle of
+its top side. Each partition builds its own tree.
+
+The top splits the clock at the die pin into two trees. One feeds the five
+partition clock pins and is balanced by the insertion delays in the partitions'
+timing views. The other feeds the top's own registers (edge band, configuration
+and reset logic). The register tree is then delayed at its root, by buffers of
+about 16 ps, until its registers' mean arrival matches the partitions' register
+latency at SS within 8 ps. A single tree over both balanced the registers behind
+13 levels of buffers, 510 ps at SS, and the 5% derates on that insertion left no
+window at the local inputs (below). With the clock pins at the centre and the two
+trees, the insertion delay is about 450 ps at SS and 285 ps at FF.
 
 Edge band registers are kept within 30 ps of the mean clock arrival, because the
 die port budgets count from it. Clock slew at register pins stays within 60 ps at
@@ -1006,8 +1054,22 @@ Partition budgets
 
 The die port budgets (array 270 ps, local 440 ps, APB 5 ns, in and out, counted
 from the mean clock arrival) are met in the edge band, where each bit is
-registered next to its pin. That leaves 390 ps inside the router for an array
-port bit and 220 ps for a local port bit, after 20 ps of uncertainty.
+registered. That leaves 390 ps inside the router for an array port bit and
+220 ps for a local port bit, after 20 ps of uncertainty. The registers of a
+local link and of a straight array link stand next to their die pins. Where an
+array link turns a corner of the band, its registers stand in the band beside
+the partition pins instead, so that the corner carries wires alone and the
+array port's 390 ps covers the corner turn. The registers of neighbouring pins
+stand in four columns of different depth in the band, which leaves room beside
+each for the hold cells of its die input.
+
+A die input has no common clock path with the register that takes it, since its
+delay counts from another register's arrival, so the 5% derates on both
+insertion delays count in full. At a local input this leaves a narrow window:
+hold at FF needs about 40 ps of delay (half of it derates), while setup at SS
+leaves about 130 ps, and a delay cell is 1.9 to 2.5 times slower at SS than at
+FF. The registers that take the local inputs are therefore SLVT scan flops,
+whose setup time at SS is about 15 ps shorter than in RVT.
 
 All partition pins are registered except the two feedthroughs of the port
 partition. A transfer from register to register has 660 ps after the setup
