@@ -29,7 +29,8 @@ global_placement -timing_driven -routability_driven -density $density
 source flow/scan_stitch.tcl
 
 estimate_parasitics -placement
-repair_design
+# the nets of scan enable and scan mode, held at 0 by the functional constraints, get their buffer trees here too
+repair_design -case_ports
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

@@ -10,6 +10,8 @@ set top_routing_layer M6
 set layer_adjustment 0.25
 set repair_on_global_routes 1
 set slew_on_global_routes 1
+set extracted_rounds 4
+set hold_before_setup 0
 if {[file exists flow/$level/route.tcl]} {
   source flow/$level/route.tcl
 }
@@ -66,7 +68,6 @@ route_until_clean
 
 # slew, setup and hold on the extracted wires, and the nets that changed are routed again, until a round finds nothing
 # left; hold is only taken back to zero. a route left with shorts cannot be extracted, and goes on as it is.
-set extracted_rounds 3
 set_cut_resistance
 for {set round 1} {$round <= $extracted_rounds} {incr round} {
   if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
@@ -92,7 +93,7 @@ for {set round 1} {$round <= $extracted_rounds} {incr round} {
   buffer_ports_into {gates registers}
   repair_design -slew_margin 10
   repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin 0
+  repair_timing -hold -hold_margin 0 {*}[expr {$hold_before_setup ? "-allow_setup_violations" : ""}]
   detailed_placement
   global_route -end_incremental
   route_until_clean

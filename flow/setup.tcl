@@ -42,26 +42,25 @@ proc read_constraints {mode} {
   }
 }
 
-# a buffer at every port that switches: a port net that meets logic and no buffer or inverter gets one beside its pin,
-# kept from later repairs
+# a buffer at every port that switches: an input that meets logic, even beside a buffer, and an output driven by logic
+# get one beside the pin, kept from later repairs
 proc buffer_ports_into {kinds} {
   set count 0
   foreach bterm [$::block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
     if {[$bterm getName] in {core_clk apb_pclk}} continue
-    set buffered 0
     set logic 0
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
     foreach iterm [$net getITerms] {
+      if {$output != [$iterm isOutputSignal]} continue
       set master [[$iterm getInst] getMaster]
-      if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
-        set buffered 1
-      } elseif {[$master isBlock]} {
-      } elseif {[$master isSequential] ? "registers" in $kinds : "gates" in $kinds} {
+      if {[regexp {^(BUF|INV|HB)} [$master getName]] || [$master isBlock]} continue
+      if {[$master isSequential] ? "registers" in $kinds : "gates" in $kinds} {
         set logic 1
       }
     }
-    if {$buffered || !$logic} continue
+    if {!$logic} continue
     set box [$bterm getBBox]
     set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
     set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -location $location \
