@@ -24,12 +24,13 @@ place: $(foreach level,$(LEVELS),build/$(level)/place.odb)
 # scan shift and the outputs after reset
 ci: ci-function finish check-flow ci-early eqcheck check-floorplan scan-sim reset-sim
 
-# mutants are drawn at the top, whose RTL holds every module; the partitions run the same bench where they stand
+# coverage and mutants are drawn at the top, whose RTL holds every module; the partitions run the same bench where
+# they stand
 ci-function:
 	@failed=0; \
 	for level in $(LEVELS); do \
 	  checks=lock,design,bench; \
-	  if [ $$level = dodger_mtr ]; then checks=$$checks,mutants; fi; \
+	  if [ $$level = dodger_mtr ]; then checks=$$checks,coverage,mutants; fi; \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --only $$checks --out build/ci/$$level.function \
 	    || failed=1; \
 	done; \
@@ -41,6 +42,16 @@ ci-early: place views
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --early build/$$level/place.def --out build/ci/$$level.early \
 	    || failed=1; \
 	done; \
+	exit $$failed
+
+# every level from a clean checkout to GDS, the whole sign-off of each, partitions first, then the project's own checks;
+# each level's report lands in build/signoff/LEVEL, where the top's run finds its partitions' verdicts
+signoff: finish
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out build/signoff/$$level || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory check-flow eqcheck scan-sim reset-sim targets flat-timing || failed=1; \
 	exit $$failed
 
 clean:

@@ -72,3 +72,8 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 what = "unread_input"
 names = ["cfg_wdata"]
 reason = "the crossbar's configuration words are read-only counters, cleared by any write, so the write data of the shared configuration bus is not used here"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan mode acts at the top, where the resets are taken past their synchronizers; the partition carries it so that every partition has the same test interface"

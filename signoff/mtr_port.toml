@@ -86,3 +86,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_address[11]", "cfg_address[12]", "cfg_wdata[15]", "cfg_wdata[30]", "cfg_wdata[31]", "scan_mode"]
+reason = "the top decodes the port copy from cfg_address[12:11], no register word of the port has bits 15, 30 or 31, and scan mode acts at the top, where the resets are taken past their synchronizers; the partition carries the whole configuration and test interface so that every partition has the same one"
