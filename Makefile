@@ -57,6 +57,6 @@ signoff: finish
 clean:
 	rm -rf build/*
 
-# the README's picture, made from the placed top
-doc/images/dodger_mtr.png: build/dodger_mtr/place.png
+# the README's picture, made from the routed top
+doc/images/dodger_mtr.png: build/dodger_mtr/final.png
 	convert $< -resize 480x480 -colors 64 $@

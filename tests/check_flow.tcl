@@ -32,15 +32,32 @@ proc check_listed {ok key text} {
   }
 }
 
-# constraints on the extracted layout, with the port budgets from the extracted tree
+# constraints on the extracted layout, with the port budgets from the extracted tree, and the parasitics read again
+# after the loads that the constraints set
 set ::clock_tree_built 1
+read_spef $::env(SPEF)
 read_constraints func
 read_spef $::env(SPEF)
 
 # every endpoint constrained, every clock reaching its registers
+# an input port that reads nothing is listed as an endpoint of its own, and is left to the unread-input rule
 with_output_to_variable report {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops}
-set unconstrained [regexp -all -line {^\s*\S+} $report]
-check [expr {$unconstrained == 0}] "check_setup reports nothing ($unconstrained lines)"
+set findings {}
+set unread {}
+foreach line [split $report \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning: There are *" $name]} continue
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL" && [llength [[$bterm getNet] getITerms]] == 0} {
+    lappend unread $name
+    continue
+  }
+  lappend findings $name
+}
+if {[llength $unread]} {
+  puts "note  input ports that read nothing: $unread"
+}
+check [expr {[llength $findings] == 0}] "check_setup reports nothing: [lrange $findings 0 5]"
 
 # every constraint matched something: the unmatched ones were warned about while the SDC was read
 set channel [open $::env(LOG)]
