@@ -55,7 +55,7 @@ proc buffer_ports_into {kinds} {
     foreach iterm [$net getITerms] {
       if {$output != [$iterm isOutputSignal]} continue
       set master [[$iterm getInst] getMaster]
-      if {[regexp {^(BUF|INV|HB)} [$master getName]] || [$master isBlock]} continue
+      if {[regexp {^(BUF|INV|HB|CKINV)} [$master getName]] || [$master isBlock]} continue
       if {[$master isSequential] ? "registers" in $kinds : "gates" in $kinds} {
         set logic 1
       }

@@ -96,7 +96,7 @@ proc build_clock_tree {tree_buffers tree_options} {
     set root [$::block findInst [expr {$latency < $target ? "register_clock_root" : "partition_clock_root"}]]
     set input [[$root findITerm A] getNet]
     set buffer [odb::dbInst_create $::block $master clock_padding_$added]
-    set net [odb::dbNet_create $::block clock_padding_$added]
+    set net [odb::dbNet_create $::block clock_padding_net_$added]
     $net setSigType CLOCK
     [$root findITerm A] disconnect
     [$root findITerm A] connect $net
