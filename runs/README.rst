@@ -4,7 +4,7 @@ Runs
 Each layout run that decided something, with the figures of its last stage. Timing is the layout flow's own: setup at
 SS, hold at FF, 5% derates, placement or extracted parasitics as the stage gives them, 680 ps. Runs 1 to 19 used the
 trial netlists at ``STREAMS`` = 32 (runs 1 to 13 with stand-ins for the allocator, scheduler and branch credits), runs
-20 to 31 the whole RTL at 32, and runs 32 to 42 the RTL at 16. Overflow is the global router's, against the capacity left
+20 to 31 the whole RTL at 32, and runs 32 and later the RTL at 16. From run 60 on, extraction takes the platform's via resistance. Overflow is the global router's, against the capacity left
 by its 0.25 layer adjustment; DRC is the detailed router's count. Area is standard cells without fill and taps.
 Records of the runs that decided the floorplan and flow are beside this file.
 
@@ -54,3 +54,36 @@ Records of the runs that decided the floorplan and flow are beside this file.
    "40","dodger_mtr","cts","-16.0","-807","-85.2","","","83,812","64%","the tree balances to the views: partition clock pins at about 255 ps, the top's registers at 535 to 543 ps (SS), apb_pclk 83 to 85 ps; hold fails at 2,244 die inputs: the input delay counts from the mean arrival with the early derate (318 ps at FF) against the register's late one (364 ps), 46 ps of derate on a 340 ps insertion with no common-path credit; 6,841 hold buffers beside the fixed edge registers did not close it"
    "41","dodger_mtr","route","-216.5 (global routes)","","-96.7","4,350 edges over by 6,566, none over the real capacity","stopped","","","the repair on the global routes (654 setup ends, hold) overflowed the south-west corner of the edge band (GRT-0232, 146% at (5.7, 17 to 23) um), where the west array link turns into `u_port_west`; the top now goes to detailed routing without that repair"
    "42","dodger_mtr","route without repair on the global routes, final (dirty)","-170.1","-1,342","-91.6","4,350 edges over by 6,566","2,325","4,122 own","64.0%","the router does not close the two corners where a link turns (1,616 faults at the south-west corner, about 700 at the north-east one, 420 of them shorts; M4 1,098, M2 707), so extraction refused the route and the last repair was skipped; the final figures come from an extraction that keeps the faults. Misses: one array_east output register whose QN drives 17 fF through the crowded corner (-170 ps), 112 local_south and 16 local_east outputs (-32 ps, derates on 540 ps of insertion), hold at 2,244 die inputs (-92 ps), 172 slew faults; 32,125 cells of its own (5,038 registers, 299 clock, 6,830 hold buffers, 14.5% of its own cell area). GDS merged with the partitions' GDS, checked by reading it back (the four port copies R0, MY, MX, R180 in place, die outline)"
+   "43","mtr_port, mtr_crossbar","final, rebuilt from a clean build folder","-0.3; +4.4","-0.3; 0","+4.6; +7.6","","0; 0","8,047; 15,570","72.7%; 74.8%","the flow repeats runs 38 and 36 exactly"
+   "44","mtr_port","whole sign-off on run 43","","","","","","","","rtl, structure, crossings, equiv, power and ir could not read the netlist (a cell and a wire both named sram_clock_0); 53 pins over the slew limit in sign-off's extraction (worst 242 ps), 8 ports without a buffer; lock, placement, grid, macros, lvs, corners, slack, routing, bench and coverage passed"
+   "45","dodger_mtr","cts, every turning link's registers beside its partition pins","-97.1","-59,316","+0.8","","","","64%","local outputs then cross the corner behind their register, in 240 ps: only array links (410 ps) keep that placement"
+   "46","dodger_mtr","cts, array turning links only, delay cells for hold","-45.4","-21,040","+0.8","","","","64%","hold met, but 1,076 local inputs miss setup: hold at FF needs about 55 ps of delay and setup at SS leaves 128 ps, at 2.5 times the delay a cell has at FF; the insertion delay (513 ps SS) and its derates set that window, with no common-path credit for the reference pin (seen in OpenSTA too)"
+   "47","dodger_mtr","cts, two trees (partitions, registers)","","","","","","","","the partition tree alone reached the east copies' clock pins, 335 um from the clock pin, at 305 ps: 551 ps of insertion; the clock pins of all partitions move to the die centre"
+   "48","mtr_port, mtr_crossbar","place, a buffer at every port that meets logic","-34.7; +4.6","","","","","","","1,104 and 1,987 buffers when placed, against the 8 and 28 ports sign-off finds without one; the buffers now go in after the tree's repair"
+   "49","mtr_port","final, clock pin at the inner corner of the bottom side","-0.3","-0.3","+5.1","","94","7,931","71.9%","the tree from that corner crowds the crossbar pins' escape; 103 slew faults on a route that extraction refused"
+   "50","mtr_port","final, clock pin on the inner side 8 um above the crossbar corner","+3.2","0","+6.1","","449","7,953","72.0%","same place of the faults: the pin moves to the middle of the inner side"
+   "51","mtr_port","final, clock pin in the middle of the inner side","-1.6","-2.6","+6.6","","0","7,989","72.3%","clean route; setup misses at local inputs behind six small hold buffers, and two SRAM clock buffers at 113 ps slew; delay cells for hold and a strong SRAM clock buffer follow"
+   "52","mtr_port, mtr_crossbar","final, delay cells for hold","+0.6; +14.3","0; 0","+6.1; +0.8","","0; 0","7,957; 15,727","72.1%; 75.5%","both partitions clean"
+   "53","dodger_mtr","cts, clock pins at the centre, two trees","-17.3","-629","-11.3","","","","64%","insertion 452 ps at SS (513 before); 1,722 local inputs miss hold, the hold cells find the rows beside the die pins full"
+   "54","dodger_mtr","cts, edge registers in four depth columns","+0.2","0","-10.9","","","","64%","948 hold ends give up for setup: the local input window is still a few ps short"
+   "55","dodger_mtr","cts, hold cells in LVT or SLVT only (three trials)","-3.4 to -7.8","","-51.0 to -51.7","","","","","6,700 hold cells where 3,400 did with RVT, and ends left at -51 ps; dropped"
+   "56","dodger_mtr","cts, SLVT registers at the local inputs, port buffers before the repair","0.0","0","-8.0","","","","64%","setup met; 72 local inputs miss hold by up to 8 ps, each with 30 ps of setup slack that the repair does not spend"
+   "57","dodger_mtr","final","+1.0","0","-3.3","","0","3,772 own","63.8%","the top routes without a fault: the corners carry wires alone; 3,476 hold buffers, 7.44% of the top's own cell area"
+   "58","mtr_crossbar","whole sign-off on run 52","","","","","","","","slack, corners, parasitics, power, ir, routing, drc, lvs, equiv, crossings, rtl, bench, coverage and gatesim pass; slew 43 pins over (132 ps), 28 ports without a buffer, 33 unread inputs, and the bench then reached inside the design"
+   "59","mtr_port","final, slew held to 80% of its limit on the extracted wires","-260.8","-983","+7.0","","0","7,991","72.3%","repair_design strings slew buffers along critical nets; dropped. Sign-off's 20% higher slew came from via resistance, which extraction now takes"
+   "60","mtr_port","final, via resistance in extraction","-16.2","-342","+6.8","","0","7,986","72.3%","local inputs carry hold cells added on the placed tree's estimates (35 ps too pessimistic at FF), and they cost setup: hold is now roughed in early and repaired last on the extracted wires"
+   "61","mtr_port, mtr_crossbar","final, hold repaired last","+6.5; +9.6","0; 0","+1.8; +5.6","","0; 0","8,020; 15,418","72.5%; 74.0%","hold buffers 1.21% and 1.09% of cell area (2.06% and 2.71% before); kept for sign-off"
+   "62","dodger_mtr","final on run 61's views, six extracted rounds","0.0","0","-0.7","","0","3,958 own","63.9%","five local inputs miss hold by up to 0.7 ps with no setup slack left; 5,066 hold buffers, 10.2% of the top's own cell area and 1.9% of the chip's"
+   "63","dodger_mtr","final, scan enable and scan mode free in every layout stage","-43.2","-7,141","+2.2","","0","3,923 own","63.9%","the repairs chased paths that only shift mode has (the reset bypass into the APB state machine), and the local inputs lost their setup; dropped"
+   "64","dodger_mtr","final, a third tree for the local input registers, 20 ps ahead at SS","+0.2","0","-9.0","","0","4,121 own","64.0%","the lead measured on the placed tree's estimates was gone after extraction, and at FF those registers came 16 ps after the reference register; led at FF instead, -10.7 ps; dropped"
+   "65","dodger_mtr","final, turning die pins at a fifth of the tracks","-4.6","-462","-8.8","","0","4,288 own","64.2%","the local registers had filled the band's corners (100% of the rows within 10 um); spreading them alone did not close the window; dropped"
+   "66","dodger_mtr","final, hold before setup on the extracted wires","0.0","0","+0.2","","0","3,950 own","63.9%","where a local input's window is shut, hold is met first and the next round's setup repair wins the slack back; kept"
+   "67","mtr_port","whole sign-off on run 61 (testbench before the coverage work)","","","","","","","","slack, clocks, constrained, sdc, drc, lvs, equiv, crossings, gatesim, power, bench and coverage pass; fails: mutants (21 of 30 in the port's own draw), IR 1.34% at the innermost SRAM (limit 1%), 26 scan enable pins at 210 ps (their held nets had no buffer tree), 6 unread inputs, no runs/signoff.csv"
+   "68","mtr_port","final, scan nets repaired free in every stage","-105.3","-1,504","-0.3","","0","7,863","71.4%","slew repair on the extracted wires strung buffers along critical nets; the scan nets now get their trees in placement only, by repairing ports under case analysis"
+   "69","mtr_port, mtr_crossbar","final, scan trees from placement, port buffers by sign-off's rule, dense M5 over the SRAMs","+2.9; +3.0","0; 0","+0.1; +0.9","","0; 0","7,789; 15,482","70.9%; 74.4%","61,509 and 87,590 cells, hold buffers 1.13% and 1.06%; both clean. Their sign-off runs were stopped once the top's showed the next two faults (run 70)"
+   "70","dodger_mtr","final on run 69's views","0.0","0","0.0","","0","3,781 own","63.8%","28,983 cells, 4,635 hold buffers (9.87% of the top's own cell area, 1.77% of the chip's); flat timing: setup -1.7 ps at SS inside the port copies (SRAM write data, half a cycle), hold +0.2 ps at FF. Sign-off could not read its netlist: the clock padding buffers and their nets shared names; sign-off of the partitions then showed scan enable leaves sized down to the weakest delay cell"
+   "71","mtr_port, mtr_crossbar","final, hold repair apart from setup, delay cells only inside it, scan trees kept","-42.9; +4.9","","+0.3; +6.8","","0; 0","","","the port's extracted rounds did not converge (196 slew faults after the first route); the combined repair of run 69 was restored"
+   "72","mtr_port","final, run 69's repairs with the scan trees kept","-51.8","-124","+0.3","","0","7,807","71.0%","a BUFx2 port buffer went in front of a clock-tree inverter on a feedthrough, which the rule did not count as a buffer, and cost 55 ps"
+   "73","mtr_port","final, BUFx4 port buffers","","","","","1,755","","","the detailed route did not close; BUFx2 restored"
+   "74","mtr_port, mtr_crossbar","final","+5.2; +15.4","0; 0","+0.4; +4.4","","0; 0","7,806; 15,363","71.0%; 73.8%","60,876 and 86,919 cells, hold buffers 1.05% and 1.13%, SLVT 0.05% and 0.01%; signed off as runs 76 and 77"
+   "75","dodger_mtr","final on run 74's views","0.0","0","+0.1","","0","3,805 own","63.8%","29,114 cells, 4,931 hold buffers (10.4% of the top's own cell area, 1.78% of the chip's); flat timing -0.7 ps setup at SS and -0.8 ps hold at FF; signed off as run 78"
