@@ -22,7 +22,7 @@ place: $(foreach level,$(LEVELS),build/$(level)/place.odb)
 # checks of every landing: function at every level, the flow at full size through routing and GDS with its checks,
 # the early sign-off on each placed database, equivalence of the routed netlist, the floorplan and scan targets, the
 # scan shift and the outputs after reset
-ci: ci-function finish check-flow ci-early eqcheck check-floorplan scan-sim reset-sim
+ci: ci-function finish check-flow ci-early equivalence check-floorplan scan-sim reset-sim
 
 # coverage and mutants are drawn at the top, whose RTL holds every module; the partitions run the same bench where
 # they stand
@@ -51,7 +51,7 @@ signoff: finish
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out build/signoff/$$level || failed=1; \
 	done; \
-	$(MAKE) --no-print-directory check-flow eqcheck scan-sim reset-sim targets flat-timing || failed=1; \
+	$(MAKE) --no-print-directory check-flow equivalence scan-sim reset-sim targets flat-timing || failed=1; \
 	exit $$failed
 
 clean:
