@@ -55,6 +55,6 @@ build/%/eqcheck.ok: build/%/$(EQCHECK_NETLIST) $(EQCHECK_SOURCES) tools/eqcheck.
 	fi; \
 	echo "$$verdict" > $@
 
-eqcheck: $(foreach level,$(LEVELS),build/$(level)/eqcheck.ok)
+equivalence: $(foreach level,$(LEVELS),build/$(level)/eqcheck.ok)
 
-.PHONY: eqcheck
+.PHONY: equivalence
