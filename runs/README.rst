@@ -6,7 +6,9 @@ SS, hold at FF, 5% derates, placement or extracted parasitics as the stage gives
 trial netlists at ``STREAMS`` = 32 (runs 1 to 13 with stand-ins for the allocator, scheduler and branch credits), runs
 20 to 31 the whole RTL at 32, and runs 32 and later the RTL at 16. From run 60 on, extraction takes the platform's via resistance. Overflow is the global router's, against the capacity left
 by its 0.25 layer adjustment; DRC is the detailed router's count. Area is standard cells without fill and taps.
-Records of the runs that decided the floorplan and flow are beside this file.
+Records of the runs that decided the floorplan and flow are beside this file. ``signoff.csv`` holds the main figures of
+the last whole sign-off run of each level, written by the sign-off command's record option, which its record check
+compares with later runs.
 
 .. csv-table::
    :header: "Run", "Level", "Stage reached", "WNS (ps)", "TNS (ps)", "Hold WNS (ps)", "Overflow", "DRC", "Area (um2)", "Utilization", "Decided"
@@ -87,3 +89,6 @@ Records of the runs that decided the floorplan and flow are beside this file.
    "73","mtr_port","final, BUFx4 port buffers","","","","","1,755","","","the detailed route did not close; BUFx2 restored"
    "74","mtr_port, mtr_crossbar","final","+5.2; +15.4","0; 0","+0.4; +4.4","","0; 0","7,806; 15,363","71.0%; 73.8%","60,876 and 86,919 cells, hold buffers 1.05% and 1.13%, SLVT 0.05% and 0.01%; signed off as runs 76 and 77"
    "75","dodger_mtr","final on run 74's views","0.0","0","+0.1","","0","3,805 own","63.8%","29,114 cells, 4,931 hold buffers (10.4% of the top's own cell area, 1.78% of the chip's); flat timing -0.7 ps setup at SS and -0.8 ps hold at FF; signed off as run 78"
+   "76","mtr_port","whole sign-off on run 74","","","-0.6","","","","","24 checks pass (lock, placement, grid, structure, macros, lvs, crossings, equiv, rtl, routing, parasitics, corners, bench, power, coverage, drc, gatesim, exceptions, clocks, constrained, sdc and more); fails: slew at 1,085 scan enable pins (262 ps), hold -0.6 ps at one local input at FF, IR 1.14% and 1.16% (share 1%), mutants 21 of 30 in the port's own draw"
+   "77","mtr_crossbar","whole sign-off on run 74","","","","","","","","slack, clocks, ir, power, routing, drc, lvs, gatesim, equiv, crossings, structure, bench and coverage pass; fails: slew at 4 pins of the scan enable tree (136 ps)"
+   "78","dodger_mtr","whole sign-off on run 75","","","","","","","","lock, size, structure, design, equiv, placement, rtl, bench and coverage pass; crossings listed 96 scan inputs into the partitions as unlisted crossings, now listed with their reason; a first attempt was stopped by the machine running out of memory with three runs and CI side by side"
