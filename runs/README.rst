@@ -91,4 +91,4 @@ compares with later runs.
    "75","dodger_mtr","final on run 74's views","0.0","0","+0.1","","0","3,805 own","63.8%","29,114 cells, 4,931 hold buffers (10.4% of the top's own cell area, 1.78% of the chip's); flat timing -0.7 ps setup at SS and -0.8 ps hold at FF; signed off as run 78"
    "76","mtr_port","whole sign-off on run 74","","","-0.6","","","","","24 checks pass (lock, placement, grid, structure, macros, lvs, crossings, equiv, rtl, routing, parasitics, corners, bench, power, coverage, drc, gatesim, exceptions, clocks, constrained, sdc and more); fails: slew at 1,085 scan enable pins (262 ps), hold -0.6 ps at one local input at FF, IR 1.14% and 1.16% (share 1%), mutants 21 of 30 in the port's own draw"
    "77","mtr_crossbar","whole sign-off on run 74","","","","","","","","slack, clocks, ir, power, routing, drc, lvs, gatesim, equiv, crossings, structure, bench and coverage pass; fails: slew at 4 pins of the scan enable tree (136 ps)"
-   "78","dodger_mtr","whole sign-off on run 75","","","","","","","","lock, size, structure, design, equiv, placement, rtl, bench and coverage pass; crossings listed 96 scan inputs into the partitions as unlisted crossings, now listed with their reason; a first attempt was stopped by the machine running out of memory with three runs and CI side by side"
+   "78","dodger_mtr","whole sign-off on run 75","-1.3","-9.0","-0.9","","","","","lock, size, structure, design, equiv, placement, rtl, bench, coverage, gatesim, grid, power, parasitics, corners, lvs and macros pass; setup -1.3 ps at SS and hold -0.9 ps at FF at local inputs of the south link, slew at 6 pins (158 ps), and 96 scan inputs into the partitions as unlisted crossings, now listed with their reason; IR, DRC, mutants and the levels had not finished when the session ended; a first attempt was stopped by the machine running out of memory with three runs and CI side by side"
