@@ -32,22 +32,9 @@ estimate_parasitics -placement
 # the nets of scan enable and scan mode, held at 0 by the functional constraints, get their buffer trees here too, and
 # keep them: the later repairs see those nets as constant and would size their buffers down for area
 repair_design -case_ports
-set scan_tree {}
-set nets [lmap port {scan_en scan_mode} {[$block findBTerm $port] getNet}]
-while {[llength $nets]} {
-  set next {}
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-      lappend scan_tree $inst
-      lappend next [[$inst findITerm Y] getNet]
-    }
-  }
-  set nets $next
-}
+set scan_tree [scan_tree_buffers]
 foreach inst $scan_tree {
-  set_dont_touch [get_cells [$inst getName]]
+  $inst setDoNotTouch 1
 }
 puts "scan enable and scan mode trees: [llength $scan_tree] buffers kept"
 detailed_placement

@@ -12,6 +12,9 @@ set repair_on_global_routes 1
 set slew_on_global_routes 1
 set extracted_rounds 4
 set hold_before_setup 0
+set setup_floor 0
+# sign-off's extraction read hold up to 1 ps below the flow's at the partitions' inputs
+set hold_margin 2
 if {[file exists flow/$level/route.tcl]} {
   source flow/$level/route.tcl
 }
@@ -66,8 +69,35 @@ proc route_until_clean {} {
 
 route_until_clean
 
+# scan enable and scan mode are constant under both modes' constraints, so their trees' slews show only with the ports
+# free. their buffers are released for the repair and kept again after it, with any that it adds.
+proc scan_ports_free {free} {
+  foreach port {scan_en scan_mode} {
+    if {$free} {
+      unset_case_analysis [get_ports $port]
+    } else {
+      set_case_analysis 0 [get_ports $port]
+    }
+  }
+}
+
+proc scan_tree_repair {} {
+  set tree [scan_tree_buffers]
+  foreach inst $tree {
+    $inst setDoNotTouch 0
+  }
+  scan_ports_free 1
+  repair_design -slew_margin 10
+  scan_ports_free 0
+  set tree [scan_tree_buffers]
+  foreach inst $tree {
+    $inst setDoNotTouch 1
+  }
+  puts "scan enable and scan mode trees: [llength $tree] buffers"
+}
+
 # slew, setup and hold on the extracted wires, and the nets that changed are routed again, until a round finds nothing
-# left; hold is only taken back to zero. a route left with shorts cannot be extracted, and goes on as it is.
+# left; hold is only taken back to its margin. a route left with shorts cannot be extracted, and goes on as it is.
 set_cut_resistance
 for {set round 1} {$round <= $extracted_rounds} {incr round} {
   if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
@@ -81,9 +111,11 @@ for {set round 1} {$round <= $extracted_rounds} {incr round} {
   read_spef $results/route.spef
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  scan_ports_free 1
   set slews [sta::max_slew_violation_count]
+  scan_ports_free 0
   puts [format "extracted round %d: setup %.1f ps, hold %.1f ps, slew violations %d" $round $setup $hold $slews]
-  if {$setup >= 0 && $hold >= 0 && $slews == 0} {
+  if {$setup >= $setup_floor && $hold >= $hold_margin && $slews == 0} {
     break
   }
   if {$round == $extracted_rounds} {
@@ -91,9 +123,13 @@ for {set round 1} {$round <= $extracted_rounds} {incr round} {
   }
   global_route -start_incremental
   buffer_ports_into {gates registers}
+  scan_tree_repair
   repair_design -slew_margin 10
   repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin 0 {*}[expr {$hold_before_setup ? "-allow_setup_violations" : ""}]
+  repair_timing -hold -hold_margin $hold_margin {*}[expr {$hold_before_setup ? "-allow_setup_violations" : ""}]
+  if {[llength [info procs round_repair]]} {
+    round_repair
+  }
   detailed_placement
   global_route -end_incremental
   route_until_clean

@@ -80,3 +80,22 @@ proc set_cut_resistance {} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
 }
+
+# buffers and inverters that fan scan enable and scan mode out from their ports
+proc scan_tree_buffers {} {
+  set tree {}
+  set nets [lmap port {scan_en scan_mode} {[$::block findBTerm $port] getNet}]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        lappend tree $inst
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+    set nets $next
+  }
+  return $tree
+}

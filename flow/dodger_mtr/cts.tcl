@@ -37,15 +37,16 @@ proc register_latency {scene} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
+# midway between the earliest and the latest partition's registers, so that the top's registers are balanced against both
 proc partition_latency {scene} {
-  set latest 0.0
+  set latencies {}
   foreach inst [$::block getInsts] {
     set partition [[$inst getMaster] getName]
     if {$partition ni $::partitions} continue
     set pin [get_pins [$inst getName]/core_clk]
-    set latest [expr {max($latest, [clock_arrival $pin $scene] + [view_insertion $partition $scene])}]
+    lappend latencies [expr {[clock_arrival $pin $scene] + [view_insertion $partition $scene]}]
   }
-  return $latest
+  return [expr {([tcl::mathfunc::min {*}$latencies] + [tcl::mathfunc::max {*}$latencies]) / 2.0}]
 }
 
 # a buffer at the die pin in front of a set of the clock's loads
@@ -85,7 +86,7 @@ proc build_clock_tree {tree_buffers tree_options} {
     -clk_nets [list [$partition_net getName] [$register_net getName] [$apb getName]] {*}$tree_options
   estimate_parasitics -placement
 
-  # delay the earlier tree at its root until the top's registers meet the partitions' mean latency at SS
+  # delay the earlier tree at its root until the top's registers meet the partitions' latency at SS
   set master [[ord::get_db] findMaster $::tree_padding_cell]
   set added 0
   for {set step 0} {$step < 40} {incr step} {
