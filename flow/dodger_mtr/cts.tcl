@@ -4,6 +4,10 @@
 # of insertion at SS, and the 5% derates on it left no window for hold and setup at the local inputs.
 set tree_padding_cell BUFx12f_ASAP7_75t_L
 
+# on the extracted wires the register tree came out 25 to 29 ps faster at SS than its placed estimate (runs 75 and 79),
+# so the padding aims that much later
+set register_tree_lead 27.0
+
 # mean insertion delay behind a partition's clock pin at a corner, from its view
 proc view_insertion {partition scene} {
   set file [open $::build/$partition/views/${partition}_$scene.lib]
@@ -90,7 +94,7 @@ proc build_clock_tree {tree_buffers tree_options} {
   set master [[ord::get_db] findMaster $::tree_padding_cell]
   set added 0
   for {set step 0} {$step < 40} {incr step} {
-    set target [partition_latency ss]
+    set target [expr {[partition_latency ss] + $::register_tree_lead}]
     set latency [register_latency ss]
     puts [format "register tree: %.1f ps at SS against the partitions' %.1f ps, %d padding buffers" $latency $target $added]
     if {abs($latency - $target) <= 8.0} break
