@@ -114,8 +114,9 @@ for {set round 1} {$round <= $extracted_rounds} {incr round} {
   scan_ports_free 1
   set slews [sta::max_slew_violation_count]
   scan_ports_free 0
+  set short [expr {[llength [info procs round_shortfall]] ? [round_shortfall] : 0}]
   puts [format "extracted round %d: setup %.1f ps, hold %.1f ps, slew violations %d" $round $setup $hold $slews]
-  if {$setup >= $setup_floor && $hold >= $hold_margin && $slews == 0} {
+  if {$setup >= $setup_floor && $hold >= $hold_margin && $slews == 0 && $short == 0} {
     break
   }
   if {$round == $extracted_rounds} {
