@@ -95,7 +95,7 @@ build/%/cts.odb: build/%/place.odb flow/cts.tcl $(STAGE_COMMON) $$(wildcard flow
 
 build/dodger_mtr/cts.odb: $(foreach level,$(PARTITIONS),build/$(level)/views/$(level)_ff.lib)
 
-build/%/route.odb: build/%/cts.odb flow/route.tcl $(STAGE_COMMON) $$(wildcard flow/$$*/route.tcl)
+build/%/route.odb: build/%/cts.odb flow/route.tcl $(STAGE_COMMON) $$(wildcard flow/$$*/route.tcl flow/$$*/inputs.tcl)
 	$(call stage_run,$*,,flow/route.tcl,build/$*/route.log)
 	grep -E "^(worst slack|tns|router violations)|GRT-9010" build/$*/route.log
 
@@ -105,7 +105,7 @@ build/%/route.odb: build/%/cts.odb flow/route.tcl $(STAGE_COMMON) $$(wildcard fl
 EXTRACT_OPTIONS = -allow_connection_faults
 
 build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef &: build/%/route.odb flow/final.tcl flow/summary.tcl \
-    $(STAGE_COMMON)
+    $(STAGE_COMMON) $$(wildcard flow/$$*/final.tcl flow/$$*/inputs.tcl)
 	$(call stage_run,$*,PNR_EXTRACT_OPTIONS="$(EXTRACT_OPTIONS)",flow/final.tcl,build/$*/final.log)
 	grep -E "^(worst slack|tns|final:)" build/$*/final.log
 
