@@ -3,7 +3,8 @@
 
 import argparse
 
-# the top's M9 straps: first centre, pitch and the step to the other rail, in um
+# the M9 straps that bumps land on, every other strap of the mesh: first centre, pitch and the step to the other rail,
+# in um
 core_margin = 0.54
 strap_offset = 5.4
 strap_pitch = 21.6

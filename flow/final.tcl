@@ -18,6 +18,9 @@ read_spef $results/final.spef
 set ::clock_tree_built 1
 read_constraints func
 read_spef $results/final.spef
+if {[file exists flow/$level/final.tcl]} {
+  source flow/$level/final.tcl
+}
 
 report_design_area
 report_worst_slack -max
