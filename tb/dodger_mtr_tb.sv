@@ -9,6 +9,7 @@ module dodger_mtr_tb;
   localparam int QUIET_CYCLES = 48;
   localparam int RESET_WINDOW = 30;
   localparam int CREDIT_TO_OUTPUT = 12;
+  localparam int BRANCH_REGION = 3;
   localparam int ENDLESS = 1000000;
 
   // clocks and resets
@@ -218,6 +219,12 @@ module dodger_mtr_tb;
   int inject_left [PORTS];
   int inject_stream [PORTS];
 
+  // A stalled receiver gives back single flits in the order listed, one per cycle (-1 leaves a cycle
+  // out). Each such credit is matched with the next flit of its downstream stream on that output.
+  int release_list [PORTS][$];
+  int wake_output = -1;
+  longint wake_credit [IDS][$];
+
   // streams of one input in the order their flits reach the pins
   int order_input = -1;
   int order_seen [$];
@@ -301,6 +308,20 @@ module dodger_mtr_tb;
     rotation_last = position;
   endfunction
 
+  // a flit released by a single credit of its exhausted branch
+  function automatic void check_wake(int o, int d);
+    longint credit_cycle;
+    if (wake_credit[d].size() == 0) begin
+      fail($sformatf("output %0d: flit for downstream stream %0d with no credit of its exhausted branch", o, d));
+      return;
+    end
+    credit_cycle = wake_credit[d].pop_front();
+    if (cycle - 1 - credit_cycle > CREDIT_TO_OUTPUT) begin
+      fail($sformatf("output %0d: flit for downstream stream %0d on its pin %0d cycles after its credit, limit %0d", o, d,
+                     cycle - 1 - credit_cycle, CREDIT_TO_OUTPUT));
+    end
+  endfunction
+
   // pin monitors: values sampled at this edge were on the pins in the previous cycle
   function automatic void monitor_pins();
     if ($isunknown(out_valid) || $isunknown(in_credit)) begin
@@ -315,6 +336,9 @@ module dodger_mtr_tb;
         quiet = 0;
         d = out_stream[o];
         model.deliver(o, out_data[o], out_stream[o], out_last[o], cycle - 1);
+        if (o == wake_output) begin
+          check_wake(o, d);
+        end
         receive_fill[o][d]++;
         if (receive_size[o][d] == 0) begin
           fail($sformatf("output %0d: flit for downstream stream %0d, which has no region", o, d));
@@ -356,9 +380,13 @@ module dodger_mtr_tb;
   function automatic void drive_receivers();
     for (int o = 0; o < PORTS; o++) begin
       int count;
+      int released = -1;
       credit_next[o] = 0;
       credit_stream_next[o] = '0;
       count = receive_list[o].size();
+      if (inject_left[o] == 0 && release_list[o].size() > 0) begin
+        released = release_list[o].pop_front();
+      end
       if (inject_left[o] > 0) begin
         if (inject_first) begin
           inject_cycle = cycle;
@@ -368,6 +396,17 @@ module dodger_mtr_tb;
         credit_next[o] = 1;
         credit_stream_next[o] = STREAM_BITS'(inject_stream[o]);
         model.downstream_credit(o, STREAM_BITS'(inject_stream[o]));
+        quiet = 0;
+      end else if (released >= 0) begin
+        if (receive_fill[o][released] == 0) begin
+          fail($sformatf("output %0d: release for downstream stream %0d, whose region is empty", o, released));
+        end else begin
+          receive_fill[o][released]--;
+        end
+        credit_next[o] = 1;
+        credit_stream_next[o] = STREAM_BITS'(released);
+        model.downstream_credit(o, STREAM_BITS'(released));
+        wake_credit[released].push_back(cycle);
         quiet = 0;
       end else if (!receive_stall_all[o] && count > 0 && random_percent(receive_rate[o])) begin
         for (int k = 0; k < count; k++) begin
@@ -1104,6 +1143,68 @@ module dodger_mtr_tb;
     check_counters();
   endtask
 
+  // Every stream of input i forks to all outputs, with downstream stream s and a downstream region of
+  // BRANCH_REGION flits. One branch at a time is stalled until every counter on it is 0, then its receiver
+  // gives back two flits of each stream in turn. Each credit must bring out one flit within the credit
+  // latency, so the second pick follows the first at once, and the stream must then stop at the region.
+  task automatic exhaust_branches(int i);
+    for (int s = 0; s < STREAMS; s++) begin
+      write_register(stream_address(i, s, WORD_TABLE), table_word(8'hff, 8 * s, 8, s));
+      for (int b = 0; b < PORTS; b++) begin
+        if (model.credit[i][s][b] != 0) begin
+          write_register(stream_address(i, s, WORD_CREDIT + b), 0);
+        end
+      end
+      write_register(stream_address(i, s, WORD_CONTROL), 1);
+      add_sender(i, s, 8);
+    end
+
+    // counters start at 0 against full regions, which every receiver but the first stalled one drains
+    for (int o = 0; o < PORTS; o++) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        add_receiver(o, s, BRANCH_REGION);
+        receive_fill[o][s] = BRANCH_REGION;
+        receive_stall[o][s] = o == 0;
+      end
+    end
+    send_rate[i] = 100;
+    for (int s = 0; s < STREAMS; s++) begin
+      send(i, s, ENDLESS);
+    end
+    settle();
+
+    for (int b = 0; b < PORTS; b++) begin
+      wake_output = b;
+      for (int s = 0; s < STREAMS; s++) begin
+        release_list[b].push_back(s);
+        release_list[b].push_back(s);
+        release_list[b].push_back(-1);
+      end
+      settle();
+      wake_output = -1;
+      for (int s = 0; s < STREAMS; s++) begin
+        if (wake_credit[s].size() != 0) begin
+          fail($sformatf("input %0d stream %0d: %0d credits of branch %0d brought out no flit", i, s,
+                         wake_credit[s].size(), b));
+          wake_credit[s].delete();
+        end
+      end
+
+      // the next branch fills its region while this one drains
+      if (b + 1 < PORTS) begin
+        for (int s = 0; s < STREAMS; s++) begin
+          receive_stall[b + 1][s] = 1;
+          receive_stall[b][s] = 0;
+        end
+        settle();
+      end
+    end
+    for (int s = 0; s < STREAMS; s++) begin
+      send_left[i][s] = 0;
+    end
+    drain();
+  endtask
+
   // a stalled branch beside full-rate streams of the same input
   task automatic test_stall();
     enable_ports();
@@ -1165,6 +1266,17 @@ module dodger_mtr_tb;
     drain();
     check_open_streams();
     check_counters();
+
+    // every branch counter of the north partition, the array input and then the local input
+    foreach (open_input[k]) begin
+      close_stream(open_input[k], open_stream_id[k]);
+    end
+    exhaust_branches(0);
+    for (int s = 0; s < STREAMS; s++) begin
+      close_stream(0, s);
+    end
+    exhaust_branches(4);
+    check_stream(4, STREAMS - 1);
   endtask
 
   // regions at their limits and stream numbers at the end of the table
@@ -1940,14 +2052,22 @@ module dodger_mtr_tb;
     check_port_words();
     check_counters();
 
-    // each statistics word cleared on every port
+    // Each port's statistics words are cleared in turn. The other input of the same partition is read
+    // before its own clear, because its counts must survive this one.
     for (int p = 0; p < PORTS; p++) begin
       write_register(port_address(p, WORD_DROPPED), 32'h5555_5555);
       write_register(port_address(p, WORD_OVERFLOWED), 0);
       write_register(port_address(p, WORD_ACCEPTED), 32'hffff_ffff);
       write_register(port_address(p, WORD_SENT), 1);
+      for (int word = WORD_DROPPED; word <= WORD_SENT; word++) begin
+        check_register(port_address(p, word));
+      end
+      if (p < PORTS / 2) begin
+        for (int word = WORD_DROPPED; word <= WORD_ACCEPTED; word++) begin
+          check_register(port_address(p + PORTS / 2, word));
+        end
+      end
     end
-    check_counters();
   endtask
 
   task automatic finish_run();
