@@ -51,7 +51,7 @@ signoff: finish
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out build/signoff/$$level || failed=1; \
 	done; \
-	$(MAKE) --no-print-directory check-flow equivalence scan-sim reset-sim targets flat-timing || failed=1; \
+	$(MAKE) --no-print-directory check-flow equivalence scan-sim reset-sim targets flat-timing top-ir top-ir-case || failed=1; \
 	exit $$failed
 
 clean:

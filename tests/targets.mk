@@ -2,6 +2,7 @@ TARGET_STAGE ?= final
 TOP_STAGE ?= $(TARGET_STAGE)
 TARGETS_OUT = build/targets
 FLAT_OUT = build/flat
+TOP_IR_OUT = build/top_ir
 
 # a check writes its log and figures under its name, and fails when it leaves no verdict or figure line
 define run_check
@@ -104,4 +105,19 @@ flat-timing-case:
 	  $(PNR) tests/flat_timing.tcl; \
 	exit $$failed
 
-.PHONY: targets targets-cases flat-timing flat-timing-case
+# the top's own IR drop with each partition's current drawn along its supply pins, at the sign-off powers
+top-ir:
+	@out=$(TOP_IR_OUT); mkdir -p $$out; failed=0; \
+	$(run_check); \
+	check ir_top_spread env LEVEL=dodger_mtr CORNER=TT TOP_IR_OUT=$$out $(PNR) tests/top_ir.tcl; \
+	exit $$failed
+
+# the partitions drawing ten times their power must fail it
+top-ir-case:
+	@out=$(TOP_IR_OUT)/cases; mkdir -p $$out; failed=0; \
+	$(expect_failure); \
+	expect partition_power_tenfold ir_top_spread env LEVEL=dodger_mtr CORNER=TT TOP_IR_OUT=$$out \
+	  CASE=tests/cases/dodger_mtr_partition_power_tenfold.tcl $(PNR) tests/top_ir.tcl; \
+	exit $$failed
+
+.PHONY: targets targets-cases flat-timing flat-timing-case top-ir top-ir-case
