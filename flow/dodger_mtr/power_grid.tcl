@@ -1,5 +1,6 @@
 # M7 over everything, and the M8 and M9 mesh that the bumps feed. at a 21.6 um pitch the mesh left the top's own cells
-# at the die corners 2.16% below the supply with the partitions drawing nothing; at 10.8 um, 1.78% (run 83's layout)
+# at the die corners 2.16% below the supply with the partitions drawing nothing, and 1.78% with its resistance halved
+# (run 80's layout), so the pitch is halved
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 5.4 -extend_to_boundary
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 5.4 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 5.4 -extend_to_boundary
