@@ -92,3 +92,11 @@ compares with later runs.
    "76","mtr_port","whole sign-off on run 74","","","-0.6","","","","","24 checks pass (lock, placement, grid, structure, macros, lvs, crossings, equiv, rtl, routing, parasitics, corners, bench, power, coverage, drc, gatesim, exceptions, clocks, constrained, sdc and more); fails: slew at 1,085 scan enable pins (262 ps), hold -0.6 ps at one local input at FF, IR 1.14% and 1.16% (share 1%), mutants 21 of 30 in the port's own draw"
    "77","mtr_crossbar","whole sign-off on run 74","","","","","","","","slack, clocks, ir, power, routing, drc, lvs, gatesim, equiv, crossings, structure, bench and coverage pass; fails: slew at 4 pins of the scan enable tree (136 ps)"
    "78","dodger_mtr","whole sign-off on run 75","-1.3","-9.0","-0.9","","","","","lock, size, structure, design, equiv, placement, rtl, bench, coverage, gatesim, grid, power, parasitics, corners, lvs and macros pass; setup -1.3 ps at SS and hold -0.9 ps at FF at local inputs of the south link, slew at 6 pins (158 ps), and 96 scan inputs into the partitions as unlisted crossings, now listed with their reason; IR, DRC, mutants and the levels had not finished when the session ended; a first attempt was stopped by the machine running out of memory with three runs and CI side by side"
+   "79","mtr_port, mtr_crossbar, dodger_mtr","final, scan nets repaired free on the extracted wires, hold kept 2 ps over zero, die-input windows centred by cell swaps","+5.1; +15.4; +4.1","0; 0; 0","+2.6; +2.1; +4.0","","0; 0; 0","7,827; 15,374; 3,834 own","71.2%; 73.8%; 63.8%","no slew fault left in the partitions with scan enable and scan mode free; the top's registers came out 56.9 ps ahead of the crossbar's at SS, because the padding aimed midway between the partitions on placed estimates that the extracted tree beat by 28 ps"
+   "80","dodger_mtr","final on run 79's views, the register tree's padding aimed 27 ps later","+3.1","0","+3.4","","0","3,874 own","63.8%","partitions' registers within 24.3 ps (SS) and 10.8 ps (FF) of the top's mean; hold buffers 9.82% of the top's own area; flat timing +1.1 ps setup at SS and +2.1 ps hold at FF; signed off as run 83"
+   "81","mtr_port","whole sign-off on run 79","","","","","","","","every timing, electrical, layout, DRC, LVS and equivalence check passes; electrical and slack fail only on their two pending rows, which had nothing left under them; open: IR 1.14% and 1.16% (share 1%), mutants 21 of 30"
+   "82","mtr_crossbar","whole sign-off on run 79","","","","","","","","25 checks pass, mutants and IR among them; electrical fails only on its pending row, which had nothing left under it"
+   "83","dodger_mtr","whole sign-off on run 80","met","","-1.0","","","","","setup met; hold -0.975 ps at FF at 51 die inputs (TNS -19.9 ps), where sign-off's extraction clocks the capture registers 5.4 ps later than the flow's; IR 11.5% (VDD) and 11.3% (VSS), with each port's 112.8 mW drawn at one node, the centre of its supply pins; electrical, crossings, lvs, grid, power, parasitics and equivalence pass"
+   "84","mtr_port, dodger_mtr","final, an M5 pair beside each SRAM's pin edge; die inputs held to floors of 3 ps setup and 5.5 ps hold","+7.0; -1.3","0; -1.3","+2.4; +4.7","","0; 0","7,824; 3,893 own","71.1%; 63.9%","the port left two slew faults after four extracted rounds; the top's rounds swung by up to 20 ps, since a path's cells were listed twice and paired swaps undid each other"
+   "85","mtr_port","final with the SRAM-edge straps, and sign-off's ir, grid, drc and routing checks","+7.3","0","+1.2","","0","","","IR 0.79% (VDD) and 0.86% (VSS) against the 1% share; grid, drc and routing pass; half a micron into the rows instead, the pair crowded the SRAM pins and the route missed setup by 212 ps"
+   "86","mtr_port, mtr_crossbar, dodger_mtr","final, six extracted rounds at the port, the top's mesh at 10.8 um, threshold-voltage swaps on the final parasitics","+7.1; +15.4; +1.9","0; 0; 0","+2.4; +2.1; +5.0","","0; 0; 0","7,824; 15,374; 3,886 own","71.1%; 73.8%; 63.8%","61,470, 87,076 and 29,862 cells; 6 die inputs remain under the floors; hold buffers 12.80% of the top's own area"
