@@ -99,4 +99,7 @@ compares with later runs.
    "83","dodger_mtr","whole sign-off on run 80","met","","-1.0","","","","","setup met; hold -0.975 ps at FF at 51 die inputs (TNS -19.9 ps), where sign-off's extraction clocks the capture registers 5.4 ps later than the flow's; IR 11.5% (VDD) and 11.3% (VSS), with each port's 112.8 mW drawn at one node, the centre of its supply pins; electrical, crossings, lvs, grid, power, parasitics and equivalence pass"
    "84","mtr_port, dodger_mtr","final, an M5 pair beside each SRAM's pin edge; die inputs held to floors of 3 ps setup and 5.5 ps hold","+7.0; -1.3","0; -1.3","+2.4; +4.7","","0; 0","7,824; 3,893 own","71.1%; 63.9%","the port left two slew faults after four extracted rounds; the top's rounds swung by up to 20 ps, since a path's cells were listed twice and paired swaps undid each other"
    "85","mtr_port","final with the SRAM-edge straps, and sign-off's ir, grid, drc and routing checks","+7.3","0","+1.2","","0","","","IR 0.79% (VDD) and 0.86% (VSS) against the 1% share; grid, drc and routing pass; half a micron into the rows instead, the pair crowded the SRAM pins and the route missed setup by 212 ps"
-   "86","mtr_port, mtr_crossbar, dodger_mtr","final, six extracted rounds at the port, the top's mesh at 10.8 um, threshold-voltage swaps on the final parasitics","+7.1; +15.4; +1.9","0; 0; 0","+2.4; +2.1; +5.0","","0; 0; 0","7,824; 15,374; 3,886 own","71.1%; 73.8%; 63.8%","61,470, 87,076 and 29,862 cells; 6 die inputs remain under the floors; hold buffers 12.80% of the top's own area"
+   "86","mtr_port, mtr_crossbar, dodger_mtr","final, six extracted rounds at the port, the top's mesh at 10.8 um, threshold-voltage swaps on the final parasitics","+7.1; +15.4; +1.9","0; 0; 0","+2.4; +2.1; +5.0","","0; 0; 0","7,824; 15,374; 3,886 own","71.1%; 73.8%; 63.8%","61,470, 87,076 and 29,862 cells; 6 die inputs remain under the floors; hold buffers 12.80% of the top's own area; flat timing in func +0.6 ps setup at SS (a west array output) and +2.1 ps hold at FF, in shift +83.4 ps and +2.1 ps; signed off as runs 87 to 89"
+   "87","mtr_port","whole sign-off on run 86","+14.8","","+1.4","","","","","SIGNOFF PASS: 28 checks pass; IR 0.79% (VDD) and 0.86% (VSS), mutants 27 of 30 and 19 of 20, worst slew 96.2 ps"
+   "88","mtr_crossbar","whole sign-off on run 86","+20.1","","+2.3","","","","","SIGNOFF PASS: 26 checks pass; IR 0.39% and 0.37%, mutants 26 of 30 and 15 of 20, worst slew 96.9 ps"
+   "89","dodger_mtr","whole sign-off on run 86","+0.9","","+0.9","","","","","SIGNOFF FAIL on IR alone: 28 checks pass, setup and hold in both modes among them, slew 94.6 ps, DRC 0 on 274 windows, LVS, mutants 27 of 30 and 19 of 20, levels; IR 7.69% (VDD) and 7.89% (VSS) at the ports' single nodes, listed with the tool as cause; the project's own spread check reads 1.90% and 2.31%"

@@ -1,15 +1,44 @@
 name,figure,value
+dodger_mtr,bench_cycles,10816
+dodger_mtr,bench_output_gbps,376.5
+dodger_mtr,cell_area_um2,3886.08
+dodger_mtr,core_area_um2,130899
+dodger_mtr,die_area_um2,131682
+dodger_mtr,excepted_endpoints,744
+dodger_mtr,exceptions,18
+dodger_mtr,hold_slack_ns,0.000937
+dodger_mtr,max_delays_ns,0.68
+dodger_mtr,period_ns,0.68
+dodger_mtr,power_mw,514.92
+dodger_mtr,setup_slack_ns,0.000931
+dodger_mtr,synth_cells,10275
+dodger_mtr,timed_endpoints,34173
+dodger_mtr,wire_length_um,550606
+mtr_crossbar,bench_cycles,10816
+mtr_crossbar,bench_output_gbps,376.5
+mtr_crossbar,cell_area_um2,15374.4
+mtr_crossbar,core_area_um2,20905.2
+mtr_crossbar,die_area_um2,21248.9
+mtr_crossbar,excepted_endpoints,64
+mtr_crossbar,exceptions,6
+mtr_crossbar,hold_slack_ns,0.002251
+mtr_crossbar,period_ns,0.68
+mtr_crossbar,power_mw,33.2398
+mtr_crossbar,setup_slack_ns,0.02007
+mtr_crossbar,synth_cells,58204
+mtr_crossbar,timed_endpoints,86848
+mtr_crossbar,wire_length_um,829138
 mtr_port,bench_cycles,10816
 mtr_port,bench_output_gbps,376.5
-mtr_port,cell_area_um2,7805.84
+mtr_port,cell_area_um2,7824.11
 mtr_port,core_area_um2,14280.3
 mtr_port,die_area_um2,14545.9
 mtr_port,excepted_endpoints,32
 mtr_port,exceptions,6
-mtr_port,hold_slack_ns,-0.000638
+mtr_port,hold_slack_ns,0.001393
 mtr_port,period_ns,0.68
-mtr_port,power_mw,112.839
-mtr_port,setup_slack_ns,0.013441
+mtr_port,power_mw,112.691
+mtr_port,setup_slack_ns,0.014787
 mtr_port,synth_cells,49275
 mtr_port,timed_endpoints,34714
-mtr_port,wire_length_um,504302
+mtr_port,wire_length_um,506799

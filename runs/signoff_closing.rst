@@ -73,3 +73,28 @@ releases it credit by credit, with a 12-cycle bound from credit to flit, and cle
 with the partner input read first. The draw catches 27 of 30 and 19 of 20 control mutants. The survivors are the
 clock-gate enable held at 1, which changes nothing at the pins, and two faults of a branch counter at 255, which the
 configuration rules exclude.
+
+Result
+------
+
+The partitions are signed off on run 86's layout, and the top meets setup and hold at sign-off:
+
+================================ ================ ================ ================
+figure                           runs 76 to 78    runs 81 to 83    runs 87 to 89
+================================ ================ ================ ================
+mtr_port verdict                 FAIL             FAIL (rows only) PASS
+mtr_port slew, worst             262 ps           met              96.2 ps
+mtr_port hold at FF              -0.6 ps          met              +1.4 ps
+mtr_port IR, VDD / VSS           1.14% / 1.16%    1.14% / 1.16%    0.79% / 0.86%
+mtr_port mutants                 21 of 30         21 of 30         27 of 30
+mtr_crossbar verdict             FAIL             FAIL (row only)  PASS
+top setup at SS                  -1.3 ps          met              +0.9 ps
+top hold at FF                   -0.9 ps          -1.0 ps          +0.9 ps
+top slew, worst                  158 ps           met              94.6 ps
+top IR, VDD / VSS                not reached      11.5% / 11.3%    7.69% / 7.89%
+================================ ================ ================ ================
+
+"Rows only" marks runs whose sole failures were pending rows with nothing left under them. The top's IR at sign-off
+draws each port at one node, and stays open with the tool named as its cause. The project's own check reads
+1.90% and 2.31%, and the VSS figure at the die's south-east corner is still over the top's 2%. The top's own hold
+buffers rose to 12.80% of its cell area with the 5.5 ps floor (2.11% of the chip's).
