@@ -3,16 +3,17 @@
 
 import argparse
 
-# the M9 straps that bumps land on, every other strap of the mesh: first centre, pitch and the step to the other rail,
-# in um
+# the M9 mesh: first strap centre, strap pitch and the step to the other rail, in um
 core_margin = 0.54
 strap_offset = 5.4
-strap_pitch = 21.6
+strap_pitch = 10.8
 rail_step = 1.6 + 2.0
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--die", type=float, default=362.88)
-parser.add_argument("--bump-pitch", type=float, default=43.2)
+# at 43.2 um the die's south-east corner lay 33 um from the nearest VSS bump, and the top's own drop there read 2.31%
+# with the partitions' current spread over their pins (run 89); at 32.4 um, 1.58%
+parser.add_argument("--bump-pitch", type=float, default=32.4)
 parser.add_argument("--pad", type=float, default=12.0, help="length of strap under a bump, in um")
 arguments = parser.parse_args()
 
@@ -20,12 +21,12 @@ first = {"VSS": core_margin + strap_offset}
 first["VDD"] = first["VSS"] + rail_step
 pitch = arguments.bump_pitch
 
-# each rail has a bump on every other strap, the two rails staggered by half the bump pitch, and each bump feeds its
-# strap at three points under the pad
+# each rail has a bump on every third strap, the two rails staggered by about half the bump pitch, and each bump feeds
+# its strap at three points under the pad
 lines = []
 for net, shift in (("VDD", 0.0), ("VSS", pitch / 2)):
     points = []
-    x = first[net] + (strap_pitch if net == "VSS" else 0.0)
+    x = first[net] + (2 * strap_pitch if net == "VSS" else 0.0)
     while x < arguments.die:
         y = pitch / 2 + shift
         while y < arguments.die:
