@@ -95,6 +95,8 @@ top IR, VDD / VSS                not reached      11.5% / 11.3%    7.69% / 7.89%
 ================================ ================ ================ ================
 
 "Rows only" marks runs whose sole failures were pending rows with nothing left under them. The top's IR at sign-off
-draws each port at one node, and stays open with the tool named as its cause. The project's own check reads
-1.90% and 2.31%, and the VSS figure at the die's south-east corner is still over the top's 2%. The top's own hold
-buffers rose to 12.80% of its cell area with the 5.5 ps floor (2.11% of the chip's).
+draws each port at one node, and stays open with the tool named as its cause. On run 89's bump array of 43.2 um the
+project's own check read 1.90% (VDD) and 2.31% (VSS), with the VSS node at the die's south-east corner 33 um from the
+nearest VSS bump. At 32.4 um it reads 1.86% and 1.58%, and sign-off's single-node figure fell to 6.80% and 6.01%
+(run 90, the ir check alone). The top's own hold buffers rose to 12.80% of its cell area with the 5.5 ps floor (2.11%
+of the chip's).
