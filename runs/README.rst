@@ -104,3 +104,4 @@ compares with later runs.
    "88","mtr_crossbar","whole sign-off on run 86","+20.1","","+2.3","","","","","SIGNOFF PASS: 26 checks pass; IR 0.39% and 0.37%, mutants 26 of 30 and 15 of 20, worst slew 96.9 ps"
    "89","dodger_mtr","whole sign-off on run 86","+0.9","","+0.9","","","","","SIGNOFF FAIL on IR alone: 28 checks pass, setup and hold in both modes among them, slew 94.6 ps, DRC 0 on 274 windows, LVS, mutants 27 of 30 and 19 of 20, levels; IR 7.69% (VDD) and 7.89% (VSS) at the ports' single nodes, listed with the tool as cause; the project's own spread check reads 1.90% and 2.31%"
    "90","dodger_mtr","sign-off's ir check alone on run 86, bump array at 32.4 um","","","","","","","","6.80% (VDD) and 6.01% (VSS) at the ports' single nodes, open as a fault of the tool; the own spread check reads 1.86% and 1.58% (2.31% on VSS at the die's south-east corner with the 43.2 um array)"
+   "91","dodger_mtr","whole sign-off on run 86, bump array at 32.4 um","+0.9","","+0.9","","","","","SIGNOFF OPEN: 29 checks pass, the levels and the record among them; IR 6.80% (VDD) and 6.01% (VSS) open as a fault of the tool, which feeds each port's current at the middle of each of its 18 supply straps"

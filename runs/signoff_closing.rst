@@ -95,8 +95,13 @@ top IR, VDD / VSS                not reached      11.5% / 11.3%    7.69% / 7.89%
 ================================ ================ ================ ================
 
 "Rows only" marks runs whose sole failures were pending rows with nothing left under them. The top's IR at sign-off
-draws each port at one node, and stays open with the tool named as its cause. On run 89's bump array of 43.2 um the
+draws each port's current on one column of points across it, and stays open with the tool named as its cause. On run 89's bump array of 43.2 um the
 project's own check read 1.90% (VDD) and 2.31% (VSS), with the VSS node at the die's south-east corner 33 um from the
-nearest VSS bump. At 32.4 um it reads 1.86% and 1.58%, and sign-off's single-node figure fell to 6.80% and 6.01%
-(run 90, the ir check alone). The top's own hold buffers rose to 12.80% of its cell area with the 5.5 ps floor (2.11%
+nearest VSS bump. At 32.4 um it reads 1.86% and 1.58%, and sign-off's figure fell to 6.80% and 6.01% (run 90, the ir check alone). The top's own hold buffers rose to 12.80% of its cell area with the 5.5 ps floor (2.11%
 of the chip's).
+
+The top's whole run on the 32.4 um array (run 91) gives SIGNOFF OPEN, with 29 checks passed and IR drop the only open
+item, at 6.80% and 6.01% as in run 90. Its current file shows where the analysis feeds a port: 161 mA of the north
+port's VDD leaves 18 points at x = 100.377 um, the middle of each of the port's 18 M6 straps, about 9 mA each, and
+reaches the top's nearest M7 strap 3.4 um away along a 0.288 um strap. The earlier records of runs 83, 89 and 90 call
+this one node; it is one column of nodes, and the cause stays the same.
