@@ -2,12 +2,13 @@ LEVELS := mtr_port mtr_crossbar dodger_mtr
 THREADS ?= 4
 SIGNOFF_CORES ?= 4
 
-.PHONY: all synth place bench model ci ci-function ci-early signoff clean
+.PHONY: all synth place bench model ci ci-function ci-early signoff signoff-a0 signoff-b0 clean
 
 all: place
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/eco.mk
 include tools/eqcheck.mk
 include tools/scan_sim.mk
 include tools/reset_sim.mk
@@ -44,14 +45,28 @@ ci-early: place views
 	done; \
 	exit $$failed
 
-# every level from a clean checkout to GDS, the whole sign-off of each, partitions first, then the project's own checks;
-# each level's report lands in build/signoff/LEVEL, where the top's run finds its partitions' verdicts
+# every level from a clean checkout to GDS, the whole sign-off of each, partitions first, then revision B0 by its ECO
+# from A0's layouts and sign-off parasitics, with its own sign-off, then the project's own checks. each level's report
+# lands in build/signoff/NAME, where the top's run finds its partitions' verdicts
 signoff: finish
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-a0 || failed=1; \
+	$(MAKE) --no-print-directory signoff-b0 || failed=1; \
+	$(MAKE) --no-print-directory check-flow equivalence scan-sim reset-sim targets flat-timing top-ir top-ir-case || failed=1; \
+	exit $$failed
+
+signoff-a0: finish
 	@failed=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out build/signoff/$$level || failed=1; \
 	done; \
-	$(MAKE) --no-print-directory check-flow equivalence scan-sim reset-sim targets flat-timing top-ir top-ir-case || failed=1; \
+	exit $$failed
+
+signoff-b0: b0
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$${level}_b0.toml -j $(SIGNOFF_CORES) --out build/signoff/$${level}_b0 || failed=1; \
+	done; \
 	exit $$failed
 
 clean:

@@ -1,0 +1,431 @@
+source flow/setup.tcl
+source flow/corners.tcl
+source flow/summary.tcl
+if {[info exists ::env(ECO_RESULTS)]} {
+  set results $::env(ECO_RESULTS)
+}
+set start_database $::env(ECO_START)
+read_db $start_database
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+file mkdir $results/reports
+
+# settings of the level, then the level's own steps
+set hold_margin 1
+set slew_margin 5
+# as constraints/b0.sdc sets them
+set slew_limit 80
+set hold_uncertainty 10
+set buffer_slack 30
+set eco_rounds 2
+set eco_start_parasitics [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : ""}]
+if {[file exists eco/$level.tcl]} {
+  source eco/$level.tcl
+}
+
+proc read_b0_timing {parasitics} {
+  foreach pass {1 2} {
+    if {[dict exists $parasitics ss]} {
+      read_spef -corner ss [dict get $parasitics ss]
+      read_spef -corner ff [dict get $parasitics ff]
+    } else {
+      read_spef [dict get $parasitics all]
+    }
+    if {$pass == 1} {
+      read_constraints func
+      source constraints/b0.sdc
+    }
+  }
+}
+
+# each cell's master and place, but fill's, for the counts of added, resized and moved cells
+proc cell_snapshot {} {
+  set cells [dict create]
+  foreach inst [$::block getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} continue
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+set start_cells [cell_snapshot]
+
+# the clock tree is frozen: its nets and their drivers are kept as they are
+set frozen_nets 0
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  $net setDoNotTouch 1
+  incr frozen_nets
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      [$iterm getInst] setDoNotTouch 1
+      lappend clock_cells [$iterm getInst]
+    }
+  }
+}
+set clock_cells [lsort -unique $clock_cells]
+set frozen_cells [llength $clock_cells]
+set registers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
+    lappend registers $inst
+  }
+}
+puts "frozen: $frozen_nets clock nets, $frozen_cells clock tree cells; [llength $registers] registers kept at their size"
+
+# the repairs may size any cell, so the registers are held while they run; buffers can still be put at their pins
+proc hold_registers {held} {
+  foreach inst $::registers {
+    $inst setDoNotTouch $held
+  }
+}
+
+# scan enable and scan mode are constant in both modes, so their trees' slews show only with the ports free
+proc scan_ports_free {free} {
+  foreach port {scan_en scan_mode} {
+    if {$free} {
+      unset_case_analysis [get_ports $port]
+    } else {
+      set_case_analysis 0 [get_ports $port]
+    }
+  }
+}
+
+# the scan trees are repaired with the ports free and every other net held, since those nets' slews are judged in
+# the modes' own case analysis
+proc scan_tree_repair {} {
+  set tree [scan_tree_buffers]
+  set tree_nets [dict create]
+  foreach port {scan_en scan_mode} {
+    dict set tree_nets [[[$::block findBTerm $port] getNet] getName] 1
+  }
+  foreach inst $tree {
+    $inst setDoNotTouch 0
+    dict set tree_nets [[[$inst findITerm Y] getNet] getName] 1
+  }
+  set held {}
+  foreach net [$::block getNets] {
+    if {![dict exists $tree_nets [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  scan_ports_free 1
+  upsize_slew_drivers
+  if {[sta::max_slew_violation_count]} {
+    repair_design -slew_margin $::slew_margin
+  }
+  scan_ports_free 0
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  foreach inst [scan_tree_buffers] {
+    $inst setDoNotTouch 1
+  }
+}
+
+# a driver that breaks the slew limit is first given the next larger cell of its function and threshold voltage,
+# which keeps the logic and its wires. registers keep their size: a larger one moves, and its clock and output wires
+# with it
+proc larger_cell {lib_cell} {
+  set name [get_name $lib_cell]
+  if {![regexp {_ASAP7_75t_[A-Z]+$} $name flavor]} {
+    return ""
+  }
+  set area [get_property $lib_cell area]
+  set best ""
+  foreach other [sta::find_equiv_cells $lib_cell] {
+    set other_name [get_name $other]
+    if {![string match *$flavor $other_name] || [string match CK* $other_name] || [get_property $other dont_use]} continue
+    set other_area [get_property $other area]
+    if {$other_area > $area && ($best eq "" || $other_area < [get_property $best area])} {
+      set best $other
+    }
+  }
+  return $best
+}
+
+proc slew_violators {} {
+  set file $::results/reports/eco_slew.rpt
+  report_check_types -max_slew -violators -digits 1 > $file
+  set stream [open $file]
+  set pins {}
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $stream
+  return $pins
+}
+
+proc upsize_slew_drivers {} {
+  sta::make_equiv_cells [get_libs *]
+  set_max_transition [expr {$::slew_limit * (100 - $::slew_margin) / 100.0}] [current_design]
+  set total 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set drivers [dict create]
+    foreach name [slew_violators] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set inst [get_cells -of_objects $driver]
+        set odb_inst [$::block findInst [get_full_name $inst]]
+        if {$odb_inst eq "NULL" || [$odb_inst isDoNotTouch] || [[$odb_inst getMaster] isBlock]
+            || [[$odb_inst getMaster] isSequential]} continue
+        dict set drivers [get_full_name $inst] 1
+      }
+    }
+    set sized 0
+    foreach name [dict keys $drivers] {
+      set inst [get_cells $name]
+      set larger [larger_cell [get_property $inst liberty_cell]]
+      if {$larger ne ""} {
+        replace_cell $inst $larger
+        incr sized
+      }
+    }
+    puts "slew pass $pass: [dict size $drivers] drivers at fault, $sized given a larger cell"
+    incr total $sized
+    if {$sized == 0} break
+  }
+  set_max_transition $::slew_limit [current_design]
+  return $total
+}
+
+# a net whose driver is at its largest cell gets one buffer beside the driver to take its loads, where its path has
+# the setup slack for it: a buffer that the legalizer has to put further off costs more than its own delay
+proc buffer_slew_nets {} {
+  set_max_transition [expr {$::slew_limit * (100 - $::slew_margin) / 100.0}] [current_design]
+  set nets [dict create]
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set odb_net [$::block findNet [get_full_name $net]]
+    if {$odb_net eq "NULL" || [$odb_net isDoNotTouch] || [$odb_net getSigType] in {CLOCK POWER GROUND}} continue
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} continue
+    set inst [$::block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set slack [get_property $driver slack_max]
+    if {[string is double -strict $slack] && $slack < $::buffer_slack} continue
+    dict set nets [get_full_name $net] [$inst getLocation]
+  }
+  set micron [$::block getDbUnitsPerMicron]
+  dict for {net location} $nets {
+    lassign $location x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins -of_objects [get_nets $net] -filter "direction == input"] \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] -buffer_name eco_slew -net_name eco_slew_net
+  }
+  set_max_transition $::slew_limit [current_design]
+  puts "slew: [dict size $nets] nets buffered beside their drivers"
+}
+
+# the repair pads every end that meets hold narrowly unless its margin is below zero, so the margin is set as extra
+# uncertainty instead, and the repair mends misses only
+proc hold_repair {margin clocks} {
+  set_clock_uncertainty -hold [expr {$::hold_uncertainty + $margin}] $clocks
+  repair_timing -hold -hold_margin -0.01
+  set_clock_uncertainty -hold $::hold_uncertainty $clocks
+}
+
+proc b0_figures {label} {
+  scan_ports_free 1
+  set slews [sta::max_slew_violation_count]
+  scan_ports_free 0
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "%s: setup %.1f ps, hold %.1f ps, slew violations %d" $label $setup $hold $slews]
+  if {$setup < 0} {
+    report_checks -path_delay max -scenes ss -fields {fanout capacitance slew} -digits 1
+  }
+  return [list $setup $hold $slews]
+}
+
+# cells that are new, resized or moved since a snapshot
+proc eco_changes {reference} {
+  set added {}
+  set resized {}
+  set moved {}
+  foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match FILLER* $master]} continue
+    set name [$inst getName]
+    if {![dict exists $reference $name]} {
+      lappend added $inst
+      continue
+    }
+    lassign [dict get $reference $name] start_master x y orient
+    if {$master ne $start_master} {
+      lappend resized $inst
+    }
+    lassign [$inst getLocation] now_x now_y
+    if {$now_x != $x || $now_y != $y || [$inst getOrient] ne $orient} {
+      lappend moved $inst
+    }
+  }
+  set removed 0
+  foreach name [dict keys $reference] {
+    if {[$::block findInst $name] eq "NULL"} {
+      incr removed
+    }
+  }
+  return [list $added $resized $moved $removed]
+}
+
+proc route_until_clean {} {
+  for {set call 1} {$call <= 3} {incr call} {
+    detailed_route -output_drc $::results/reports/eco_route_drc.rpt -bottom_routing_layer M2 \
+      -top_routing_layer $::top_routing_layer
+    set report [open $::results/reports/eco_route_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $report]]
+    close $report
+    puts "detailed route call $call: $violations violations"
+    if {$violations == 0} break
+  }
+  return $violations
+}
+
+set top_routing_layer [expr {$level eq "dodger_mtr" ? "M7" : "M6"}]
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_cut_resistance
+
+# a round repairs on the parasitics at hand, places the new and resized cells among the others, which stay where they
+# are, and routes again the nets whose pins changed or moved. the first reads sign-off's parasitics of the start
+# layout, any later one the layout's own extraction.
+if {$eco_start_parasitics ne ""} {
+  set parasitics [dict create ss $eco_start_parasitics/SS.spef ff $eco_start_parasitics/FF.spef]
+} else {
+  set parasitics [dict create all build/$level/final.spef]
+}
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  read_b0_timing $parasitics
+  lassign [b0_figures "eco round $round start"] setup hold slews
+  set short [expr {[llength [info procs eco_shortfall]] ? [eco_shortfall] : 0}]
+  if {($setup >= 0 && $hold >= 0 && $slews == 0 && $short == 0) || $round == $eco_rounds} {
+    break
+  }
+
+  set round_cells [cell_snapshot]
+  remove_fillers
+
+  global_route -start_incremental
+  upsize_slew_drivers
+  b0_figures "eco round $round after sizing"
+  buffer_slew_nets
+  upsize_slew_drivers
+  b0_figures "eco round $round after buffering"
+  hold_registers 1
+  scan_tree_repair
+  b0_figures "eco round $round after slew repair"
+  # a later round reads the layout's own extraction, whose hold differs from sign-off's by about a picosecond either
+  # way, so it mends misses only
+  if {[llength [info procs eco_hold]]} {
+    eco_hold
+  } else {
+    hold_repair [expr {$round == 1 ? $hold_margin : 0}] [all_clocks]
+  }
+  b0_figures "eco round $round after hold repair"
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
+    repair_timing -setup -setup_margin 0 -skip_remap -skip_last_gasp
+  }
+  hold_registers 0
+  if {[llength [info procs eco_repair]]} {
+    eco_repair
+  }
+
+  # the legalizer keeps every legal cell where it stands unless a new or resized cell needs its site; the clock tree's
+  # cells and the registers, its sinks, never give way
+  set held {}
+  foreach inst [concat $clock_cells $registers] {
+    if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+      lappend held $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach {inst status} $held {
+    $inst setPlacementStatus $status
+  }
+  lassign [eco_changes $round_cells] added resized moved removed
+
+  # nets whose pins changed or moved lose their wires, and are routed again
+  set touched [dict create]
+  foreach inst [concat $added $resized $moved] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  set unwired 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unwired
+    }
+  }
+  puts "eco round $round: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved; $unwired nets to route again"
+  global_route -end_incremental -congestion_report_file $results/reports/eco_congestion.rpt
+  route_until_clean
+
+  filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+  global_connect
+
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/eco.spef
+  set parasitics [dict create all $results/eco.spef]
+}
+# a fault among cells that the ECO left as they were in A0 was there before it, and is left to sign-off's placement
+# check, which passed A0
+if {[catch {check_placement -verbose -report_file_name $results/reports/eco_placement.rpt} message]} {
+  set stream [open $results/reports/eco_placement.rpt]
+  set names [lsort -unique [regexp -all -inline {"name": "[^"]+"} [read $stream]]]
+  close $stream
+  set changed [lmap inst [concat {*}[lrange [eco_changes $start_cells] 0 2]] {$inst getName}]
+  set new_faults 0
+  foreach entry $names {
+    regexp {"name": "([^"]+)"} $entry -> name
+    set name [string map {\\ {}} $name]
+    if {$name in $changed} {
+      incr new_faults
+    }
+  }
+  if {$new_faults} {
+    write_db $results/eco_placement_faults.odb
+    error "placement faults at $new_faults cells that the ECO changed, see $results/reports/eco_placement.rpt: $message"
+  }
+  puts "placement faults only at cells as A0 left them: [llength $names], see $results/reports/eco_placement.rpt"
+}
+
+# the finished layout on its own extraction, timed by B0's constraints
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/final.spef
+read_b0_timing [dict create all $results/final.spef]
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -scenes ss -group_path_count 20 -sort_by_slack -fields {fanout capacitance slew} -digits 1 \
+  > $results/reports/final_paths.rpt
+report_checks -path_delay min -scenes ff -group_path_count 20 -sort_by_slack -fields {fanout capacitance slew} -digits 1 \
+  > $results/reports/final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/final_limits.rpt
+stage_summary final
+
+# the changes against the start layout, in instances of this level
+lassign [eco_changes $start_cells] added resized moved removed
+set start_count [dict size $start_cells]
+puts [format "eco: %d added, %d resized, %d removed, %d moved, of %d instances at the start (changed %.2f%%, moved %.2f%%)" \
+  [llength $added] [llength $resized] $removed [llength $moved] $start_count \
+  [expr {100.0 * ([llength $added] + [llength $resized]) / $start_count}] [expr {100.0 * [llength $moved] / $start_count}]]
+
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog $results/final.v

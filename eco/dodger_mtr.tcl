@@ -1,0 +1,167 @@
+source flow/dodger_mtr/inputs.tcl
+
+# hold cells as in A0's routing: LVT delay cells move least across the corners
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+
+# one repair round, on sign-off's parasitics of A0: the layout's own extraction reads the die inputs' hold up to 5.4 ps
+# above sign-off's (runs 78 and 83), so a later round on it could not judge them
+set eco_rounds 2
+
+# the die inputs' floors and aims, on sign-off's parasitics
+set input_setup_floor 0.5
+set input_hold_floor 0.5
+set input_setup_aim 1.5
+set input_hold_aim 1.5
+
+proc eco_shortfall {} {
+  round_shortfall
+}
+
+proc threshold_twin {master} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $master]} {
+      return [string range $master 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+# a die input short of its window first tries its path's buffers and delay cells on their twins of the other threshold
+# voltage, every subset of them, which changes no outline and no wire. one still short then tries each of those cells,
+# and each pair of them, on every size and threshold voltage of the buffers and delay cells, for the finer steps that
+# its narrow window needs. hold repair then takes what is left, with the aim as extra uncertainty at those inputs'
+# registers.
+proc window_cells {} {
+  set masters {}
+  foreach size {BUFx2 BUFx3 BUFx4 BUFx4f HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+    foreach vt {R L} {
+      lappend masters ${size}_ASAP7_75t_$vt
+    }
+  }
+  return $masters
+}
+
+proc twin_swaps {port} {
+  set best [window_score $port $::input_setup_aim $::input_hold_aim]
+  set cells {}
+  foreach name [input_path_cells $port] {
+    if {[threshold_twin [cell_master $name]] ne ""} {
+      lappend cells $name
+    }
+  }
+  set choice {}
+  set count [llength $cells]
+  for {set subset 1} {$subset < (1 << $count)} {incr subset} {
+    set swapped {}
+    for {set bit 0} {$bit < $count} {incr bit} {
+      if {$subset & (1 << $bit)} {
+        set name [lindex $cells $bit]
+        set original [cell_master $name]
+        swap_cell $name [threshold_twin $original]
+        lappend swapped $name $original
+      }
+    }
+    set score [window_score $port $::input_setup_aim $::input_hold_aim]
+    if {$score > $best} {
+      set best $score
+      set choice [lmap {name original} $swapped {list $name [threshold_twin $original]}]
+    }
+    foreach {name original} $swapped {
+      swap_cell $name $original
+    }
+  }
+  foreach pair $choice {
+    swap_cell {*}$pair
+  }
+  return [llength $choice]
+}
+
+proc size_swaps {port} {
+  set best [window_score $port $::input_setup_aim $::input_hold_aim]
+  set cells [input_path_cells $port]
+  set originals {}
+  foreach name $cells {
+    lappend originals $name [cell_master $name]
+  }
+  set choice {}
+  foreach name $cells {
+    foreach master [window_cells] {
+      swap_cell $name $master
+      set score [window_score $port $::input_setup_aim $::input_hold_aim]
+      if {$score > $best} {
+        set best $score
+        set choice [list $name $master]
+      }
+    }
+    swap_cell $name [dict get $originals $name]
+  }
+  foreach {name master} $choice {
+    swap_cell $name $master
+  }
+  set floor [window_score $port $::input_setup_floor $::input_hold_floor]
+  dict for {name master} $originals {
+    swap_cell $name $master
+  }
+  for {set i 0} {$floor < 0 && $i < [llength $cells] - 1} {incr i} {
+    set first [lindex $cells $i]
+    foreach second [lrange $cells [expr {$i + 1}] end] {
+      foreach first_master [window_cells] {
+        swap_cell $first $first_master
+        foreach second_master [window_cells] {
+          swap_cell $second $second_master
+          set score [window_score $port $::input_setup_aim $::input_hold_aim]
+          if {$score > $best} {
+            set best $score
+            set choice [list $first $first_master $second $second_master]
+          }
+        }
+      }
+      swap_cell $first [dict get $originals $first]
+      swap_cell $second [dict get $originals $second]
+    }
+  }
+  foreach {name master} $choice {
+    swap_cell $name $master
+  }
+  return [expr {[llength $choice] / 2}]
+}
+
+proc eco_hold {} {
+  set twins 0
+  set sizes 0
+  set short {}
+  foreach port [die_inputs] {
+    if {[window_score $port $::input_setup_aim $::input_hold_aim] >= 0} continue
+    incr twins [twin_swaps $port]
+    if {[window_score $port $::input_setup_aim $::input_hold_aim] < 0} {
+      incr sizes [size_swaps $port]
+    }
+    if {[get_property $port slack_min] < $::input_hold_floor} {
+      lappend short $port
+    }
+  }
+  puts "die input windows: $twins cells swapped to their other threshold voltage, $sizes to other cells,\
+    [llength $short] inputs under the hold floor"
+
+  set registers {}
+  foreach port $short {
+    foreach path [find_timing_paths -from $port -path_delay min -group_path_count 1] {
+      lappend registers [get_pins -of_objects [[get_property $path endpoint] instance] -filter is_clock]
+    }
+  }
+  hold_repair $::hold_margin [all_clocks]
+  if {[llength $registers]} {
+    hold_repair $::input_hold_aim $registers
+  }
+  set setup_short 0
+  set hold_short 0
+  foreach port [die_inputs] {
+    if {[get_property $port slack_max] < 0} {
+      incr setup_short
+    }
+    if {[get_property $port slack_min] < 0} {
+      incr hold_short
+    }
+  }
+  puts "die inputs after the repair: $setup_short miss setup, $hold_short miss hold"
+}
