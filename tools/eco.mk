@@ -39,8 +39,7 @@ build/b0/$(1)/$(if $(filter $(2),$(ECO_ROUNDS_$(1))),,round$(2)/)final.odb \
     build/b0/$(1)/$(if $(filter $(2),$(ECO_ROUNDS_$(1))),,round$(2)/)final.spef &: build/b0/$(1)/round$(3)/final.odb \
     build/signoff/$(1)_b0_round$(3)/parasitics/SS.spef $$(ECO_COMMON) $$(wildcard eco/$(1).tcl)
 	mkdir -p build/b0/$(1)/$(if $(filter $(2),$(ECO_ROUNDS_$(1))),,round$(2)/)reports
-	$$(call eco_round,$(1),build/b0/$(1)/round$(3),build/signoff/$(1)_b0_round$(3)/parasitics,\
-	  build/b0/$(1)$(if $(filter $(2),$(ECO_ROUNDS_$(1))),,/round$(2)))
+	$$(call eco_round,$(1),build/b0/$(1)/round$(3),build/signoff/$(1)_b0_round$(3)/parasitics,build/b0/$(1)$(if $(filter $(2),$(ECO_ROUNDS_$(1))),,/round$(2)))
 
 endef
 $(foreach level,$(LEVELS),$(eval $(call eco_chain,$(level))))
