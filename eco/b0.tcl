@@ -49,21 +49,55 @@ proc cell_snapshot {} {
 }
 set start_cells [cell_snapshot]
 
-# the clock tree is frozen: its nets and their drivers are kept as they are
-set frozen_nets 0
-set clock_cells {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  $net setDoNotTouch 1
-  incr frozen_nets
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
-      [$iterm getInst] setDoNotTouch 1
-      lappend clock_cells [$iterm getInst]
+# the clock tree is frozen: every buffer, inverter and clock gate from the clock ports to the registers and macros is
+# kept as it is, with its nets, and so are the cells that the floorplan fixed in place, such as the edge band's
+proc clock_network {} {
+  set cells [dict create]
+  set nets {}
+  foreach port {core_clk apb_pclk} {
+    set bterm [$::block findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend nets [$bterm getNet]
     }
   }
+  set seen [dict create]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] $net
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} continue
+        dict set cells [$inst getName] $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [list [dict values $cells] [dict values $seen]]
 }
-set clock_cells [lsort -unique $clock_cells]
+lassign [clock_network] clock_cells clock_nets
+foreach net $clock_nets {
+  $net setDoNotTouch 1
+}
+foreach inst $clock_cells {
+  $inst setDoNotTouch 1
+}
+set fixed_cells 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] in {FIRM FIXED} && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    incr fixed_cells
+  }
+}
+set frozen_nets [llength $clock_nets]
 set frozen_cells [llength $clock_cells]
 set registers {}
 foreach inst [$block getInsts] {
@@ -71,7 +105,7 @@ foreach inst [$block getInsts] {
     lappend registers $inst
   }
 }
-puts "frozen: $frozen_nets clock nets, $frozen_cells clock tree cells; [llength $registers] registers kept at their size"
+puts "frozen: $frozen_nets clock nets, $frozen_cells clock tree cells, $fixed_cells fixed cells; [llength $registers] registers kept at their size"
 
 # the repairs may size any cell, so the registers are held while they run; buffers can still be put at their pins
 proc hold_registers {held} {
@@ -218,8 +252,13 @@ proc buffer_slew_nets {} {
   set micron [$::block getDbUnitsPerMicron]
   dict for {net location} $nets {
     lassign $location x y
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins -of_objects [get_nets $net] -filter "direction == input"] \
-      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] -buffer_name eco_slew -net_name eco_slew_net
+    # a net with a held load takes no buffer
+    if {[catch {insert_buffer -buffer_cell BUFx4_ASAP7_75t_R \
+        -load_pins [get_pins -of_objects [get_nets $net] -filter "direction == input"] \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] -buffer_name eco_slew \
+        -net_name eco_slew_net}]} {
+      dict unset nets $net
+    }
   }
   set_max_transition $::slew_limit [current_design]
   puts "slew: [dict size $nets] nets buffered beside their drivers"
