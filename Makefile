@@ -52,7 +52,7 @@ signoff: finish
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-a0 || failed=1; \
 	$(MAKE) --no-print-directory signoff-b0 || failed=1; \
-	$(MAKE) --no-print-directory check-flow equivalence scan-sim reset-sim targets flat-timing top-ir top-ir-case || failed=1; \
+	$(MAKE) --no-print-directory check-flow equivalence scan-sim reset-sim targets targets-b0 flat-timing top-ir top-ir-case || failed=1; \
 	exit $$failed
 
 signoff-a0: finish

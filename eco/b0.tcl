@@ -352,6 +352,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set round_cells [cell_snapshot]
   remove_fillers
 
+  # the repairs legalize as they go, and the legalizer keeps every legal cell where it stands unless a new or resized
+  # cell needs its site; the clock tree's cells and the registers, its sinks, are locked so that they never give way
+  set held {}
+  foreach inst [concat $clock_cells $registers] {
+    if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+      lappend held $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+
   global_route -start_incremental
   upsize_slew_drivers
   b0_figures "eco round $round after sizing"
@@ -377,15 +387,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     eco_repair
   }
 
-  # the legalizer keeps every legal cell where it stands unless a new or resized cell needs its site; the clock tree's
-  # cells and the registers, its sinks, never give way
-  set held {}
-  foreach inst [concat $clock_cells $registers] {
-    if {[$inst getPlacementStatus] in {PLACED FIRM}} {
-      lappend held $inst [$inst getPlacementStatus]
-      $inst setPlacementStatus LOCKED
-    }
-  }
   detailed_placement
   foreach {inst status} $held {
     $inst setPlacementStatus $status

@@ -56,6 +56,15 @@ targets:
 	done; \
 	exit $$failed
 
+# revision B0's SLVT and hold-buffer shares, read from the ECO's layouts
+targets-b0:
+	@out=build/targets_b0; mkdir -p $$out; failed=0; \
+	$(run_check); \
+	for level in $(LEVELS); do \
+	  check $$level.cells env LEVEL=$$level DATABASE=build/b0/$$level/final.odb TARGETS=$$out $(PNR) tests/target_cells.tcl; \
+	done; \
+	exit $$failed
+
 # each target check once on a bad input
 targets-cases:
 	@out=$(TARGETS_OUT)/cases; mkdir -p $$out; failed=0; \
@@ -120,4 +129,4 @@ top-ir-case:
 	  CASE=tests/cases/dodger_mtr_partition_power_tenfold.tcl $(PNR) tests/top_ir.tcl; \
 	exit $$failed
 
-.PHONY: targets targets-cases flat-timing flat-timing-case top-ir top-ir-case
+.PHONY: targets targets-b0 targets-cases flat-timing flat-timing-case top-ir top-ir-case
