@@ -51,15 +51,23 @@ build/signoff/dodger_mtr_b0_round1/parasitics/SS.spef: $(foreach level,$(PARTITI
     build/b0/$(level)/views/$(level)_tt.lib build/b0/$(level)/final.gds)
 
 define b0_views
-build/b0/$(1)/views/$(1).lef build/b0/$(1)/views/$(1)_ss.lib &: build/b0/$(1)/final.odb build/b0/$(1)/final.spef \
-    flow/views.tcl constraints/$(1).func.sdc
-	$$(call eco_run,$(1),CORNER=SS SDC_NO_DRIVING_CELL=1,flow/views.tcl,build/b0/$(1)/views_ss.log)
+build/signoff/$(1)_b0_final/parasitics/SS.spef: build/b0/$(1)/final.def signoff/$(1)_b0.toml
+	$$(call eco_timing,$(1),build/b0/$(1),build/signoff/$(1)_b0_final)
 
-build/b0/$(1)/views/$(1)_ff.lib: build/b0/$(1)/final.odb build/b0/$(1)/final.spef flow/views.tcl constraints/$(1).func.sdc
-	$$(call eco_run,$(1),CORNER=FF SDC_NO_DRIVING_CELL=1,flow/views.tcl,build/b0/$(1)/views_ff.log)
+build/b0/$(1)/views/$(1).lef build/b0/$(1)/views/$(1)_ss.lib &: build/b0/$(1)/final.odb \
+    build/signoff/$(1)_b0_final/parasitics/SS.spef eco/views.tcl constraints/$(1).func.sdc
+	$$(call eco_run,$(1),CORNER=SS SDC_NO_DRIVING_CELL=1 ECO_VIEW_PARASITICS=build/signoff/$(1)_b0_final/parasitics/SS.spef,\
+	  eco/views.tcl,build/b0/$(1)/views_ss.log)
 
-build/b0/$(1)/views/$(1)_tt.lib: build/b0/$(1)/final.odb build/b0/$(1)/final.spef flow/views.tcl constraints/$(1).func.sdc
-	$$(call eco_run,$(1),CORNER=TT SDC_NO_DRIVING_CELL=1,flow/views.tcl,build/b0/$(1)/views_tt.log)
+build/b0/$(1)/views/$(1)_ff.lib: build/b0/$(1)/final.odb build/signoff/$(1)_b0_final/parasitics/SS.spef eco/views.tcl \
+    constraints/$(1).func.sdc
+	$$(call eco_run,$(1),CORNER=FF SDC_NO_DRIVING_CELL=1 ECO_VIEW_PARASITICS=build/signoff/$(1)_b0_final/parasitics/FF.spef,\
+	  eco/views.tcl,build/b0/$(1)/views_ff.log)
+
+build/b0/$(1)/views/$(1)_tt.lib: build/b0/$(1)/final.odb build/signoff/$(1)_b0_final/parasitics/SS.spef eco/views.tcl \
+    constraints/$(1).func.sdc
+	$$(call eco_run,$(1),CORNER=TT SDC_NO_DRIVING_CELL=1 ECO_VIEW_PARASITICS=build/signoff/$(1)_b0_final/parasitics/TT.spef,\
+	  eco/views.tcl,build/b0/$(1)/views_tt.log)
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call b0_views,$(level))))
 
