@@ -1223,13 +1223,30 @@ configuration has the same limits with a table of the frozen items.
      - proved equivalent to the frozen RTL
 
 The ECO runs per level, the port and crossbar partitions first and the top last
-on their new views, with pins unchanged. Each level resizes first, then adds
-buffers for transition and delay cells for hold, legalizes only the new and
-resized cells and the ones they displace, and routes incrementally. Hold on
-partition-to-partition paths is repaired inside the receiving partition. A0 is
-prepared for this. Its placement leaves whitespace near the SRAM inputs and the
-partition edges, and its repair targets 100 ps of transition and 2 ps of extra
-hold margin. The nets between 80 and 100 ps and the hold paths that need the
-extra 2 ps are counted on A0's routed databases before the ECO runs. If they
-exceed the budget, A0's repair margins are raised instead of the ECO's budget.
-The ECO reports its added, resized and moved instances for each level.
+on their new views, with pins unchanged. It works in rounds, each on the
+parasitics that sign-off extracted from the layout it starts from: A0's
+sign-off run for the first round, and sign-off's timing checks on the round
+before for each later one. The partitions take three rounds and the top two.
+The partitions' B0 timing views are written on sign-off's parasitics of their
+last round, since the flow's own extraction reads their setup a few picoseconds
+worse and a view carries that into its minimum period.
+
+A round first gives each driver that breaks 76 ps of transition (80 ps less a
+5% margin) the next larger cell of its function and threshold voltage. A net
+whose driver is already at its largest cell gets one buffer beside the driver
+where its path has 30 ps of setup slack. Registers keep their size. The scan
+enable and scan mode trees are repaired with those ports free and every other
+net held, since both modes hold them constant. Hold is then repaired to 1 ps
+over the 10 ps uncertainty, and setup by sizing and buffering only, without
+restructuring logic or touching the clock tree. At the top, a die input short
+of its window first tries the threshold-voltage twins of its path's buffers and
+delay cells, then their other sizes, before hold repair adds cells. The
+legalizer keeps every legal cell in place unless a new or resized cell needs
+its site, and clock tree cells and registers are locked. Nets whose pins
+changed or moved are routed again.
+
+Hold on partition-to-partition paths is repaired inside the receiving
+partition. A0 is prepared for this. Its placement leaves whitespace near the
+SRAM inputs and the partition edges, and its repair targets 100 ps of
+transition and 2 ps of extra hold margin. The ECO reports its added, resized and
+moved instances for each level, and sign-off holds each level to the budget.

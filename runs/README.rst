@@ -105,3 +105,10 @@ compares with later runs.
    "89","dodger_mtr","whole sign-off on run 86","+0.9","","+0.9","","","","","SIGNOFF FAIL on IR alone: 28 checks pass, setup and hold in both modes among them, slew 94.6 ps, DRC 0 on 274 windows, LVS, mutants 27 of 30 and 19 of 20, levels; IR 7.69% (VDD) and 7.89% (VSS) at the ports' single nodes, listed with the tool as cause; the project's own spread check reads 1.90% and 2.31%"
    "90","dodger_mtr","sign-off's ir check alone on run 86, bump array at 32.4 um","","","","","","","","6.80% (VDD) and 6.01% (VSS) at the ports' single nodes, open as a fault of the tool; the own spread check reads 1.86% and 1.58% (2.31% on VSS at the die's south-east corner with the 43.2 um array)"
    "91","dodger_mtr","whole sign-off on run 86, bump array at 32.4 um","+0.9","","+0.9","","","","","SIGNOFF OPEN: 29 checks pass, the levels and the record among them; IR 6.80% (VDD) and 6.01% (VSS) open as a fault of the tool, which feeds each port's current at the middle of each of its 18 supply straps"
+   "92","mtr_port, mtr_crossbar","B0 ECO trials by hand on A0's layouts","-59.3; +16.0","","-0.4; +1.4","","0; 0","","","scan trees repaired with every net free strung buffers along critical nets (-388 ps on estimates); locking unchanged cells kept drivers at their size; hold repair with a margin of 0 ps or more padded every narrowly met end (1,272 hold buffers for 34 misses in the crossbar); rounds on the flow's own extraction chased its slews; a register given a larger cell moved and cost 36 ps; see runs/b0_eco.rst"
+   "93","mtr_crossbar","whole B0 sign-off on a trial","","","","","","","","stopped after frozen failed: the legalizer had moved one leaf clock buffer by 0.54 um; the clock tree is now traced from the clock ports and locked"
+   "94","dodger_mtr","B0 ECO trial by hand","-8.2","-388.7","+1.3","","0","","","two edge-band inverters fixed by the floorplan grew in place and overlapped; fixed cells are now held. local_east_in_data[7] left with +0.04 ps setup and -5.5 ps hold on sign-off's parasitics"
+   "95","mtr_port, mtr_crossbar, dodger_mtr","B0 by make b0: three ECO rounds at the partitions, two at the top, each on sign-off's parasitics of the round before","-5.0; +15.4; -4.6","-5.0; 0; -388.1","+1.7; +1.2; +1.3","","0; 0; 0","7,845; 15,401; 3,886 own","71.3%; 74.0%; 63.8%","figures on the flow's own extraction, which differs from sign-off's at the top's die inputs by several picoseconds (the top's first round: -8.2 ps of setup there, -2.8 ps in sign-off's timing checks); the partitions' views are written on sign-off's parasitics, after the port's view on the flow's extraction gave the top a 688 ps minimum period"
+   "96","mtr_port","whole B0 sign-off on run 95","-0.1","","+1.1","","","7,844","71.3%","SIGNOFF FAIL on two checks: setup -0.13 ps at local_in_data[81], and 17 pins over 80 ps, up to 111.6 ps behind the delay cell on that input; frozen, equivalence, goals (0.77% changed, 0.76% moved), IR 0.87%, DRC, LVS and mutants (27 of 30, 19 of 20) pass; both misses then listed"
+   "97","mtr_crossbar","whole B0 sign-off on run 95","+19.0","","+2.5","","","15,401","74.0%","SIGNOFF FAIL on transition alone: 21 pins over 80 ps, up to 86.7 ps, 20 of them behind in_data input pins; frozen, equivalence, goals (1.02% changed, 0.41% moved), IR 0.41%, DRC, LVS and mutants (26 of 30, 15 of 20) pass; the miss then listed"
+   "98","mtr_port","whole B0 sign-off on run 95 with its misses listed","-0.1","","+1.1","","","7,844","71.3%","SIGNOFF OPEN: 28 checks pass, slack and electrical open on their rows"
