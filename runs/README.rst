@@ -112,3 +112,4 @@ compares with later runs.
    "96","mtr_port","whole B0 sign-off on run 95","-0.1","","+1.1","","","7,844","71.3%","SIGNOFF FAIL on two checks: setup -0.13 ps at local_in_data[81], and 17 pins over 80 ps, up to 111.6 ps behind the delay cell on that input; frozen, equivalence, goals (0.77% changed, 0.76% moved), IR 0.87%, DRC, LVS and mutants (27 of 30, 19 of 20) pass; both misses then listed"
    "97","mtr_crossbar","whole B0 sign-off on run 95","+19.0","","+2.5","","","15,401","74.0%","SIGNOFF FAIL on transition alone: 21 pins over 80 ps, up to 86.7 ps, 20 of them behind in_data input pins; frozen, equivalence, goals (1.02% changed, 0.41% moved), IR 0.41%, DRC, LVS and mutants (26 of 30, 15 of 20) pass; the miss then listed"
    "98","mtr_port","whole B0 sign-off on run 95 with its misses listed","-0.1","","+1.1","","","7,844","71.3%","SIGNOFF OPEN: 28 checks pass, slack and electrical open on their rows"
+   "99","dodger_mtr","whole B0 sign-off on run 95","-0.1","","-1.5","","","3,886 own","63.8%","SIGNOFF FAIL on slack: setup -0.11 ps at 2 local inputs and hold -1.5 ps at 3 in both modes; transition, frozen, equivalence, goals (1.77% changed, 0.17% moved), DRC, LVS and mutants (27 of 30, 19 of 20) pass; IR open on the tool's row (6.80%) and the levels open (port OPEN, crossbar FAIL); the slack misses then listed"

@@ -56,3 +56,29 @@ At the top, A0 left each die input in a window between setup at SS and hold at F
 uncertainty closes it at one input: after the threshold-voltage twins and the other sizes of its path's cells had
 been tried, ``local_east_in_data[7]`` met setup by 0.04 ps and missed hold by 5.5 ps on sign-off's parasitics of A0.
 Its capture register's clock is part of the frozen tree.
+
+Results
+-------
+
+``make b0`` (run 95) built every level from A0's layouts: three rounds at each partition, two at the top, with the
+partitions' views written on sign-off's parasitics of their last round. Whole sign-off runs followed:
+
+================================ ================ ================ ================
+figure                           mtr_port         mtr_crossbar     dodger_mtr
+================================ ================ ================ ================
+run                              96 and 98        97               99
+setup at SS                      -0.13 ps         +19.0 ps         -0.11 ps
+hold at FF, 10 ps uncertainty    +1.1 ps          +2.5 ps          -1.5 ps
+pins over 80 ps                  17, to 111.6 ps  21, to 86.7 ps   none
+added and resized cells          0.77%            1.02%            1.77%
+moved cells                      0.76%            0.41%            0.17%
+frozen items, equivalence        pass             pass             pass
+verdict                          OPEN (run 98)    FAIL             FAIL
+================================ ================ ================ ================
+
+The partitions' transition misses sit on three kinds of net. At the port, the worst is the output of the delay cell
+that gives the local input ``local_in_data[81]`` its hold delay, where the slow edge is the delay itself, and the same
+input misses setup by 0.13 ps. Nets driven by input pins (20 of the crossbar's 21 pins, 4 of the port's) are passed
+over by the ECO's slew buffering, which works from a driving cell, and register outputs keep their size. A buffer at
+each such input pin is the next step. The top's misses are die inputs whose windows B0's hold uncertainty closed,
+as above.
