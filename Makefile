@@ -12,6 +12,7 @@ include tools/eco.mk
 include tools/eqcheck.mk
 include tools/scan_sim.mk
 include tools/reset_sim.mk
+include tools/bench_sim.mk
 include tb/tb.mk
 include formal/model.mk
 include tests/targets.mk
@@ -52,7 +53,8 @@ signoff: finish
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-a0 || failed=1; \
 	$(MAKE) --no-print-directory signoff-b0 || failed=1; \
-	$(MAKE) --no-print-directory check-flow equivalence scan-sim reset-sim targets targets-b0 flat-timing top-ir top-ir-case || failed=1; \
+	$(MAKE) --no-print-directory check-flow equivalence scan-sim reset-sim targets targets-cases targets-b0 flat-timing \
+	  flat-timing-case top-ir top-ir-case || failed=1; \
 	exit $$failed
 
 signoff-a0: finish

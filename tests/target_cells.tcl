@@ -6,7 +6,7 @@ set partitions {mtr_port mtr_crossbar}
 figure level $level
 figure cells_database $database
 
-set judged {slvt hold_buffers}
+set judged {slvt}
 if {$level eq "dodger_mtr"} {
   lappend judged chip_slvt chip_hold_buffers
 }
@@ -55,17 +55,20 @@ figure hold_buffers $hold_buffers
 figure hold_area_um2 [format %.3f $hold_area]
 
 if {$cells == 0 || [llength $unknown]} {
-  verdict slvt 0 "$cells standard cells, masters of no known threshold voltage: [lrange [lsort -unique $unknown] 0 3]"
-  verdict hold_buffers 0 "no standard cells to count"
+  foreach target $judged {
+    verdict $target 0 "$cells standard cells, masters of no known threshold voltage: [lrange [lsort -unique $unknown] 0 3]"
+  }
   finish
 }
 set slvt [expr {100.0 * [dict get $flavors SL] / $cells}]
 figure slvt_pct [format %.2f $slvt]
 verdict slvt [expr {$slvt <= 28.0}] [format "%.2f%% of %d standard cells are SLVT (at most 28%%)" $slvt $cells]
+
+# the hold-buffer budget holds over the whole design, all levels together, so a level's own share is a figure only
 set hold [expr {100.0 * $hold_area / $cell_area}]
 figure hold_buffers_pct [format %.2f $hold]
-verdict hold_buffers [expr {$hold < 7.0}] [format "%d hold buffers, %.1f um2, %.2f%% of %.1f um2 of standard cells\
-  (under 7%%)" $hold_buffers $hold_area $hold $cell_area]
+puts [format "hold buffers: %d, %.1f um2, %.2f%% of this level's %.1f um2 of standard cells" $hold_buffers $hold_area \
+  $hold $cell_area]
 
 # the whole chip, with each partition's own cells counted once for every copy
 if {$level eq "dodger_mtr"} {

@@ -78,8 +78,11 @@ targets-cases:
 	fi; \
 	expect mtr_port_slvt_swap slvt env LEVEL=mtr_port DATABASE=$$port CASE=tests/cases/mtr_port_slvt_swap.tcl \
 	  $(PNR) tests/target_cells.tcl; \
-	expect mtr_port_extra_hold_buffers hold_buffers env LEVEL=mtr_port DATABASE=$$port \
-	  CASE=tests/cases/mtr_port_extra_hold_buffers.tcl $(PNR) tests/target_cells.tcl; \
+	extra=$$out/extra_hold_buffers; mkdir -p $$extra; cp $(TARGETS_OUT)/mtr_crossbar.cells.txt $$extra/; \
+	env FIGURES=$$extra/mtr_port.cells.txt LEVEL=mtr_port DATABASE=$$port CASE=tests/cases/mtr_port_extra_hold_buffers.tcl \
+	  $(PNR) tests/target_cells.tcl > $$extra/mtr_port.log 2>&1; \
+	expect mtr_port_extra_hold_buffers chip_hold_buffers env LEVEL=dodger_mtr DATABASE=build/dodger_mtr/$(TOP_STAGE).odb \
+	  TARGETS=$$extra $(PNR) tests/target_cells.tcl; \
 	expect mtr_port_grown_netlist utilization_start env LEVEL=mtr_port STAGE=start DATABASE=build/mtr_port/scan.odb \
 	  CASE=tests/cases/mtr_port_grown_netlist.tcl $(PNR) tests/target_utilization.tcl; \
 	expect mtr_port_weak_clock_leaf skew_ss env LEVEL=mtr_port CORNER=SS DATABASE=$$port \
