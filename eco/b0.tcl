@@ -17,6 +17,12 @@ set slew_margin 5
 set slew_limit 80
 set hold_uncertainty 10
 set buffer_slack 30
+# loads further than this from their driver, in um, get a buffer halfway where the path has the slack for it, in ps
+set repeater_reach 15
+set repeater_slack 25
+set repeater_room 8
+set repeater_split 0.75
+set repeater_targets [dict create]
 set eco_rounds 2
 set eco_start_parasitics [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : ""}]
 if {[file exists eco/$level.tcl]} {
@@ -230,7 +236,8 @@ proc upsize_slew_drivers {} {
 }
 
 # a net whose driver is at its largest cell gets one buffer beside the driver to take its loads, where its path has
-# the setup slack for it: a buffer that the legalizer has to put further off costs more than its own delay
+# the setup slack for it and the rows beside the driver have room: a buffer that the legalizer has to put further off
+# costs more than its own delay
 proc buffer_slew_nets {} {
   set_max_transition [expr {$::slew_limit * (100 - $::slew_margin) / 100.0}] [current_design]
   set nets [dict create]
@@ -245,13 +252,25 @@ proc buffer_slew_nets {} {
     if {$driver eq ""} continue
     set inst [$::block findInst [get_full_name [get_cells -of_objects $driver]]]
     if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-    set slack [get_property $driver slack_max]
-    if {[string is double -strict $slack] && $slack < $::buffer_slack} continue
     dict set nets [get_full_name $net] [$inst getLocation]
   }
   set micron [$::block getDbUnitsPerMicron]
+  set rows [row_occupancy]
+  set buffer_width [[[ord::get_db] findMaster BUFx4_ASAP7_75t_R] getWidth]
+
+  # the slack is read afresh for each net, since two buffers on one path share it
   dict for {net location} $nets {
+    set driver [lindex [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"] 0]
+    set slack [get_property $driver slack_max]
+    if {[string is double -strict $slack] && $slack < $::buffer_slack} {
+      dict unset nets $net
+      continue
+    }
     lassign $location x y
+    if {![room_near $rows [expr {double($x) / $micron}] [expr {double($y) / $micron}] $buffer_width]} {
+      dict unset nets $net
+      continue
+    }
     # a net with a held load takes no buffer
     if {[catch {insert_buffer -buffer_cell BUFx4_ASAP7_75t_R \
         -load_pins [get_pins -of_objects [get_nets $net] -filter "direction == input"] \
@@ -262,6 +281,325 @@ proc buffer_slew_nets {} {
   }
   set_max_transition $::slew_limit [current_design]
   puts "slew: [dict size $nets] nets buffered beside their drivers"
+}
+
+# a register whose output breaks the slew limit takes its next larger size where the wider cell fits on the free sites
+# to its right. it stays locked through legalization, so neither it nor a neighbour moves, and the clock tree's sinks
+# keep their places
+proc overlaps_other {inst} {
+  set box [$inst getBBox]
+  foreach other [$::block getInsts] {
+    if {$other eq $inst || [string match FILLER* [[$other getMaster] getName]]} continue
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin]
+        && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc upsize_registers_in_place {} {
+  set_max_transition [expr {$::slew_limit * (100 - $::slew_margin) / 100.0}] [current_design]
+  set registers [dict create]
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set odb_inst [$::block findInst [get_full_name [get_cells -of_objects $driver]]]
+      if {$odb_inst eq "NULL" || [$odb_inst isDoNotTouch] || ![[$odb_inst getMaster] isSequential]
+          || [[$odb_inst getMaster] isBlock]} continue
+      dict set registers [$odb_inst getName] $odb_inst
+    }
+  }
+  set sized 0
+  dict for {name inst} $registers {
+    set cell [get_cells $name]
+    set original [get_property $cell liberty_cell]
+    set larger [larger_cell $original]
+    if {$larger eq ""} continue
+    lassign [$inst getLocation] x y
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    replace_cell $cell $larger
+    $inst setLocation $x $y
+    if {[overlaps_other $inst]} {
+      replace_cell $cell $original
+      $inst setLocation $x $y
+    } else {
+      incr sized
+    }
+    $inst setPlacementStatus $status
+  }
+  set_max_transition $::slew_limit [current_design]
+  puts "slew: [dict size $registers] registers at fault, $sized given a larger cell in place"
+}
+
+# a driver still at fault that cannot grow, a register or a largest cell, takes its twin of the next faster threshold
+# voltage, which has the same outline and pins, so nothing moves. delay cells keep theirs, which their delay needs
+proc faster_twin {name} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $name]} {
+      return [string range $name 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+proc speed_up_slew_drivers {} {
+  set_max_transition [expr {$::slew_limit * (100 - $::slew_margin) / 100.0}] [current_design]
+  set drivers [dict create]
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set odb_inst [$::block findInst [get_full_name [get_cells -of_objects $driver]]]
+      if {$odb_inst eq "NULL" || [$odb_inst isDoNotTouch] || [[$odb_inst getMaster] isBlock]
+          || [string match HB* [[$odb_inst getMaster] getName]]} continue
+      dict set drivers [$odb_inst getName] $odb_inst
+    }
+  }
+  set swapped 0
+  dict for {name odb_inst} $drivers {
+    set cell [get_cells $name]
+    set master [get_property $cell liberty_cell]
+    if {![[$odb_inst getMaster] isSequential] && [larger_cell $master] ne ""} continue
+    set twin_name [faster_twin [get_name $master]]
+    if {$twin_name eq ""} continue
+    set twin [get_lib_cells -quiet */$twin_name]
+    if {$twin eq ""} continue
+    replace_cell $cell [lindex $twin 0]
+    incr swapped
+  }
+  set_max_transition $::slew_limit [current_design]
+  puts "slew: [dict size $drivers] drivers at fault, $swapped of them registers or largest cells given a faster twin"
+}
+
+# a net whose far loads lie beyond one stage's reach gets a buffer about halfway to them, which drives those loads,
+# whether a cell or a port drives the net, where the rows have room and the path has the slack for the buffer's delay.
+# a delay cell that drives such a net to one load is moved next to that load instead, since its slow edge is what
+# gives its delay
+proc driver_location {net} {
+  set micron [$::block getDbUnitsPerMicron]
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+  if {$driver ne ""} {
+    set inst [$::block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      return ""
+    }
+    set box [$inst getBBox]
+  } else {
+    set port [lindex [get_ports -quiet -of_objects $net] 0]
+    if {$port eq "" || [get_property $port direction] ne "input"} {
+      return ""
+    }
+    set box [[lindex [[$::block findBTerm [get_full_name $port]] getBPins] 0] getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+}
+
+proc pin_location {pin} {
+  set micron [$::block getDbUnitsPerMicron]
+  set box [[$::block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+}
+
+proc repeat_long_nets {} {
+  set_max_transition [expr {$::slew_limit * (100 - $::slew_margin) / 100.0}] [current_design]
+  set nets [dict create]
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set odb_net [$::block findNet [get_full_name $net]]
+    if {$odb_net eq "NULL" || [$odb_net isDoNotTouch] || [$odb_net getSigType] in {CLOCK POWER GROUND}} continue
+    dict set nets [get_full_name $net] 1
+  }
+  set repeaters 0
+  set moved 0
+  set moved_cells {}
+  set rows [row_occupancy]
+  set buffer_width [[[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] getWidth]
+  foreach name [dict keys $nets] {
+    set net [get_nets $name]
+    set source [driver_location $net]
+    if {$source eq ""} continue
+    lassign $source source_x source_y
+    set far {}
+    set far_x 0.0
+    set far_y 0.0
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    foreach load $loads {
+      lassign [pin_location $load] x y
+      if {abs($x - $source_x) + abs($y - $source_y) > $::repeater_reach} {
+        lappend far $load
+        set far_x [expr {$far_x + $x}]
+        set far_y [expr {$far_y + $y}]
+      }
+    }
+    if {![llength $far]} continue
+    set far_x [expr {$far_x / [llength $far]}]
+    set far_y [expr {$far_y / [llength $far]}]
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    set slack [get_property [expr {$driver ne "" ? $driver : [lindex [get_ports -of_objects $net] 0]}] slack_max]
+    if {$driver ne "" && [llength $loads] == 1} {
+      set inst [$::block findInst [get_full_name [get_cells -of_objects $driver]]]
+      if {[string match HB* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        set micron [$::block getDbUnitsPerMicron]
+        $inst setLocation [expr {round($far_x * $micron)}] [expr {round($far_y * $micron)}]
+        $inst setPlacementStatus PLACED
+        lappend moved_cells $inst
+        incr moved
+        continue
+      }
+    }
+    if {[string is double -strict $slack] && $slack < $::repeater_slack} continue
+    set location ""
+    foreach fraction {0.5 0.4 0.6 0.3 0.7 0.2 0.8} {
+      set point [list [expr {$source_x + ($far_x - $source_x) * $fraction}] \
+        [expr {$source_y + ($far_y - $source_y) * $fraction}]]
+      if {![in_macro {*}$point] && [room_near $rows {*}$point $buffer_width]} {
+        set location $point
+        break
+      }
+    }
+    if {$location eq ""} continue
+    if {![catch {insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $far -location $location \
+        -buffer_name eco_repeat -net_name eco_repeat_net} buffer]} {
+      dict set ::repeater_targets [get_full_name $buffer] [list $source_x $source_y $far_x $far_y]
+      set micron [$::block getDbUnitsPerMicron]
+      set x [expr {round([lindex $location 0] * $micron)}]
+      set row [expr {$::row_origin + (round([lindex $location 1] * $micron) - $::row_origin) / $::row_height * $::row_height}]
+      dict lappend rows $row [list cell $x [expr {$x + $buffer_width}]]
+      incr repeaters
+    }
+  }
+  set_max_transition $::slew_limit [current_design]
+  puts "slew: [dict size $nets] nets at fault, $repeaters given a buffer halfway to their far loads, $moved delay cells\
+    moved to their load"
+  legalize_repeaters [concat $moved_cells [lmap name [dict keys $::repeater_targets] {$::block findInst $name}]]
+  drop_drifted_repeaters
+}
+
+# the repeaters and moved delay cells take their legal sites at once, every other cell locked where it stands, so that
+# they land near their places before later repairs fill the gaps round them. resized cells are legalized with the rest
+# at the end of the round, where their neighbours may give way
+proc legalize_repeaters {cells} {
+  set free [dict create]
+  foreach inst $cells {
+    dict set free [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc row_occupancy {} {
+  set rows [dict create]
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list segment [$box xMin] [$box xMax]]
+  }
+  foreach inst [$::block getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set first [expr {$::row_origin + ([$box yMin] - $::row_origin) / $::row_height * $::row_height}]
+    for {set y $first} {$y < [$box yMax]} {incr y $::row_height} {
+      if {[dict exists $rows $y]} {
+        dict lappend rows $y [list cell [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  return $rows
+}
+
+proc room_near {rows x y width} {
+  set micron [$::block getDbUnitsPerMicron]
+  set reach [expr {round($::repeater_room * $micron)}]
+  set x [expr {round($x * $micron)}]
+  set row [expr {$::row_origin + (round($y * $micron) - $::row_origin) / $::row_height * $::row_height}]
+  foreach step {0 -1 1 -2 2} {
+    set y [expr {$row + $step * $::row_height}]
+    if {![dict exists $rows $y]} continue
+    set cells {}
+    set segments {}
+    foreach span [dict get $rows $y] {
+      lassign $span kind low high
+      if {$high < $x - $reach || $low > $x + $reach} continue
+      if {$kind eq "segment"} {
+        lappend segments [list [expr {max($low, $x - $reach)}] [expr {min($high, $x + $reach)}]]
+      } else {
+        lappend cells [list $low $high]
+      }
+    }
+    set cells [lsort -integer -index 0 $cells]
+    foreach segment $segments {
+      lassign $segment free_from end
+      foreach cell $cells {
+        lassign $cell low high
+        if {$high <= $free_from || $low >= $end} continue
+        if {$low - $free_from >= $width} {
+          return 1
+        }
+        set free_from [expr {max($free_from, $high)}]
+      }
+      if {$end - $free_from >= $width} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# a repeater that legalization put where it no longer splits its net, because the rows near its place were full, only
+# lengthens the net, so it goes again before routing: each of its two wires must be shorter than the share of the
+# whole that repeater_split gives
+proc drop_drifted_repeaters {} {
+  set micron [$::block getDbUnitsPerMicron]
+  set removed 0
+  dict for {name points} $::repeater_targets {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} continue
+    lassign $points source_x source_y far_x far_y
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+    set whole [expr {abs($far_x - $source_x) + abs($far_y - $source_y)}]
+    set longer [expr {max(abs($x - $source_x) + abs($y - $source_y), abs($far_x - $x) + abs($far_y - $y))}]
+    if {$longer > $::repeater_split * $whole} {
+      remove_buffers $name
+      incr removed
+    }
+  }
+  puts "slew: $removed of [dict size $::repeater_targets] repeaters taken out again, placed where they no longer split\
+    their nets"
+  set ::repeater_targets [dict create]
+}
+
+proc in_macro {x y} {
+  set micron [$::block getDbUnitsPerMicron]
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x * $micron >= [$box xMin] && $x * $micron <= [$box xMax] && $y * $micron >= [$box yMin]
+        && $y * $micron <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # the repair pads every end that meets hold narrowly unless its margin is below zero, so the margin is set as extra
@@ -329,6 +667,9 @@ proc route_until_clean {} {
   return $violations
 }
 
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_origin [tcl::mathfunc::min {*}[lmap row [$block getRows] {lindex [$row getOrigin] 1}]]
+
 set top_routing_layer [expr {$level eq "dodger_mtr" ? "M7" : "M6"}]
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set_cut_resistance
@@ -364,6 +705,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   global_route -start_incremental
   upsize_slew_drivers
+  upsize_registers_in_place
+  speed_up_slew_drivers
+  repeat_long_nets
   b0_figures "eco round $round after sizing"
   buffer_slew_nets
   upsize_slew_drivers
@@ -379,8 +723,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     hold_repair [expr {$round == 1 ? $hold_margin : 0}] [all_clocks]
   }
   b0_figures "eco round $round after hold repair"
+  repeat_long_nets
+  upsize_slew_drivers
+  speed_up_slew_drivers
   if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
     repair_timing -setup -setup_margin 0 -skip_remap -skip_last_gasp
+    upsize_slew_drivers
+    speed_up_slew_drivers
   }
   hold_registers 0
   if {[llength [info procs eco_repair]]} {
@@ -388,6 +737,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
 
   detailed_placement
+  drop_drifted_repeaters
   foreach {inst status} $held {
     $inst setPlacementStatus $status
   }

@@ -29,22 +29,45 @@ proc threshold_twin {master} {
 # a die input short of its window first tries its path's buffers and delay cells on their twins of the other threshold
 # voltage, every subset of them, which changes no outline and no wire. one still short then tries each of those cells,
 # and each pair of them, on every size and threshold voltage of the buffers and delay cells, for the finer steps that
-# its narrow window needs. hold repair then takes what is left, with the aim as extra uncertainty at those inputs'
+# its narrow window needs. SLVT is offered there: on the parasitics of run 99 it opened the windows that B0's hold
+# uncertainty had shut, where the capture registers, already SLVT, had no better variant. hold repair then takes what is left, with the aim as extra uncertainty at those inputs'
 # registers.
 proc window_cells {} {
   set masters {}
-  foreach size {BUFx2 BUFx3 BUFx4 BUFx4f HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
-    foreach vt {R L} {
+  foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+    foreach vt {R L SL} {
       lappend masters ${size}_ASAP7_75t_$vt
     }
   }
   return $masters
 }
 
+# the port buffers on a die input's path join the search. they are kept from the other repairs, and are held again
+# once the windows are set
+proc window_path_cells {port} {
+  set cells {}
+  foreach path [find_timing_paths -from $port -path_delay max -group_path_count 1] {
+    foreach point [get_property $path points] {
+      set inst [[get_property $point pin] instance]
+      if {$inst eq "NULL" || ![get_property $inst is_buffer]} continue
+      set name [get_full_name $inst]
+      set odb_inst [$::block findInst $name]
+      if {$name in $cells || $odb_inst in $::clock_cells || [$odb_inst getPlacementStatus] ne "PLACED"} continue
+      if {[$odb_inst isDoNotTouch]} {
+        $odb_inst setDoNotTouch 0
+        lappend ::window_released $odb_inst
+      }
+      lappend cells $name
+    }
+  }
+  return $cells
+}
+set window_released {}
+
 proc twin_swaps {port} {
   set best [window_score $port $::input_setup_aim $::input_hold_aim]
   set cells {}
-  foreach name [input_path_cells $port] {
+  foreach name [window_path_cells $port] {
     if {[threshold_twin [cell_master $name]] ne ""} {
       lappend cells $name
     }
@@ -78,7 +101,7 @@ proc twin_swaps {port} {
 
 proc size_swaps {port} {
   set best [window_score $port $::input_setup_aim $::input_hold_aim]
-  set cells [input_path_cells $port]
+  set cells [window_path_cells $port]
   set originals {}
   foreach name $cells {
     lappend originals $name [cell_master $name]
@@ -139,6 +162,9 @@ proc eco_hold {} {
     if {[get_property $port slack_min] < $::input_hold_floor} {
       lappend short $port
     }
+  }
+  foreach inst $::window_released {
+    $inst setDoNotTouch 1
   }
   puts "die input windows: $twins cells swapped to their other threshold voltage, $sizes to other cells,\
     [llength $short] inputs under the hold floor"
