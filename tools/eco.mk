@@ -16,10 +16,10 @@ eco_round = $(call eco_run,$(1),ECO_START=$(2)/final.odb ECO_PARASITICS=$(3) ECO
 eco_timing = signoff run signoff/$(1)_b0.toml -D layout=$(2) -j $(SIGNOFF_CORES) --only slack,electrical --out $(3) \
   > $(3).log 2>&1; tail -12 $(3).log; test -f $(3)/parasitics/SS.spef
 
-# the partitions take three rounds, the top two, whose rounds are the longest
+# three rounds at every level: the last one mends what the re-routing of the one before moved
 ECO_ROUNDS_mtr_port = 3
 ECO_ROUNDS_mtr_crossbar = 3
-ECO_ROUNDS_dodger_mtr = 2
+ECO_ROUNDS_dodger_mtr = 3
 
 define eco_chain
 build/b0/$(1)/round1/final.odb build/b0/$(1)/round1/final.def build/b0/$(1)/round1/final.spef &: build/$(1)/final.odb build/signoff/$(1)/parasitics/SS.spef \
