@@ -41,6 +41,37 @@ $(RESET_SIM_DIR)/no_core_reset_rejected.ok: $(RESET_SIM_SOURCES) $(RESET_SIM_CEL
 	echo "tests/cases/reset_x_no_core_reset.f rejected after $$seconds s: $$(grep '^RESET X FAIL' $(RESET_SIM_DIR)/no_core_reset.log)"; \
 	touch $@
 
-reset-sim: $(RESET_SIM_DIR)/reset_x.ok $(RESET_SIM_DIR)/no_core_reset_rejected.ok
+# every port enable held at 0 from time 0, so that only the reset term opens the port gates
+$(RESET_SIM_DIR)/ports_disabled.ok: $(RESET_SIM_SOURCES) $(RESET_SIM_CELLS) tools/reset_sim.mk
+	@rm -f $@
+	@mkdir -p $(RESET_SIM_DIR)
+	@$(call reset_sim_run,+ports_disabled,$(RESET_SIM_DIR)/ports_disabled.log); \
+	grep -E "^(FAIL|RESET X)|after release|X or Z in|held at 0" $(RESET_SIM_DIR)/ports_disabled.log; \
+	echo "reset simulation with every port disabled: exit $$status after $$seconds s"; \
+	if [ $$status -ne 0 ] || ! grep -q "^RESET X PASS" $(RESET_SIM_DIR)/ports_disabled.log; then \
+	  tail -20 $(RESET_SIM_DIR)/ports_disabled.log; \
+	  exit 1; \
+	fi; \
+	touch $@
+
+# the bad input must fail on the flops behind the gates
+$(RESET_SIM_DIR)/gates_closed_rejected.ok: $(RESET_SIM_SOURCES) $(RESET_SIM_CELLS) tests/cases/reset_x_gates_closed.f \
+    tools/reset_sim.mk
+	@rm -f $@
+	@mkdir -p $(RESET_SIM_DIR)
+	@$(call reset_sim_run,-f tests/cases/reset_x_gates_closed.f,$(RESET_SIM_DIR)/gates_closed.log); \
+	if [ $$status -eq 0 ]; then \
+	  echo "tests/cases/reset_x_gates_closed.f passed the reset check"; \
+	  exit 1; \
+	fi; \
+	grep -q "^RESET X FAIL" $(RESET_SIM_DIR)/gates_closed.log && \
+	  grep -qE "^FAIL .* (write|read) enable: X or Z" $(RESET_SIM_DIR)/gates_closed.log || \
+	  { tail -20 $(RESET_SIM_DIR)/gates_closed.log; exit 1; }; \
+	echo "tests/cases/reset_x_gates_closed.f rejected after $$seconds s:" \
+	  "$$(grep -cE '^FAIL .* (write|read) enable: X or Z' $(RESET_SIM_DIR)/gates_closed.log) gated enables unknown"; \
+	touch $@
+
+reset-sim: $(RESET_SIM_DIR)/reset_x.ok $(RESET_SIM_DIR)/no_core_reset_rejected.ok $(RESET_SIM_DIR)/ports_disabled.ok \
+    $(RESET_SIM_DIR)/gates_closed_rejected.ok
 
 .PHONY: reset-sim

@@ -1,0 +1,29 @@
+BENCH_SIM_DIR := build/bench_sim
+BENCH_SIM_TIMEOUT ?= 600
+BENCH_SIM_SOURCES = rtl/mtr_pkg.sv $(filter-out rtl/mtr_pkg.sv,$(sort $(wildcard rtl/*.sv))) macros/fakeregfile_128x64.sv \
+    model/mtr_model_pkg.sv tb/dodger_mtr_tb.sv tb/mtr_branch_credit_check.sv
+BENCH_SIM_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# The bad input must stop at the assertion inside the design, before any check of the bench at the pins. The run
+# ends at the first error.
+$(BENCH_SIM_DIR)/branch_credit_ignored_rejected.ok: $(BENCH_SIM_SOURCES) tests/cases/branch_credit_ignored.sv \
+    tools/bench_sim.mk
+	@rm -f $@
+	@mkdir -p $(BENCH_SIM_DIR)
+	@start=$$(date +%s); \
+	timeout $(BENCH_SIM_TIMEOUT) poppy sim --threads 2 --timescale 1ns/1ps --stop-after-errors 1 --top dodger_mtr_tb \
+	  -v $(BENCH_SIM_CELLS) $(BENCH_SIM_SOURCES) tests/cases/branch_credit_ignored.sv +test=stall \
+	  +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_SIM_DIR)/branch_credit_ignored.log 2>&1; \
+	status=$$?; \
+	seconds=$$(($$(date +%s) - start)); \
+	if [ $$status -eq 0 ]; then \
+	  echo "tests/cases/branch_credit_ignored.sv passed the bench"; \
+	  exit 1; \
+	fi; \
+	grep -m1 "^ERROR" $(BENCH_SIM_DIR)/branch_credit_ignored.log | grep -q "granted without a credit" || \
+	  { tail -20 $(BENCH_SIM_DIR)/branch_credit_ignored.log; exit 1; }; \
+	echo "tests/cases/branch_credit_ignored.sv rejected after $$seconds s:" \
+	  "$$(grep -m1 'granted without a credit' $(BENCH_SIM_DIR)/branch_credit_ignored.log)"; \
+	touch $@
+
+bench: $(BENCH_SIM_DIR)/branch_credit_ignored_rejected.ok
