@@ -31,8 +31,13 @@ far.
        counter per stream and branch. A queued flit has credit on every branch
        and waits only for arbitration.
      - Protocol models (``make model``), both passing. Bench run test=stall.
-       An assertion inside the design that a granted branch held a credit is
-       not yet run. The bench checks that rule at the pins instead.
+       An assertion bound into the branch credit counters of every input
+       requires each granted stream that is not being flushed to hold a
+       nonzero counter on every branch of its fork, beyond the credit that its
+       previous pick has still to take. It held in all fourteen runs of
+       ``make bench``. A bad input that makes the pick of ``array_north``
+       ignore its counters stopped at the assertion in test=stall before any
+       check at the pins. Sign-off's bench runs without it.
    * - 2
      - About 17,000 scan flops (6,250 um2) in a crossbar of 150 x 55 um with room
        for 4,950 um2 of cells at 60%, and about 2,100 wires across its centre
@@ -53,8 +58,17 @@ far.
        written. The specification gives the recovery sequence after a core
        reset, with waits for the links to be quiet.
      - Bench run test=core_reset (recovery) and bench run test=regions
-       (over-credit). A run with a neighbour reset while a flit is on the link
-       is not yet run, because the bench has no link buffer stages.
+       (over-credit). Bench run test=link_reset, with 4 and with 19 buffer
+       stages on each array link in each direction, passes. A neighbour that
+       resets while 8 unread flits are held and 3 are on the link, and then
+       rewrites its counter at once, loses exactly 11 flits, which
+       ``OVERFLOWED`` counts, and the held flits leave intact. After a
+       neighbour reset and after a core reset of the router, each with flits
+       and credits on the links, the recovery sequence is followed. Every flit
+       sent afterwards is accepted and delivered, none overflows, and every
+       sender's counter returns to its region size. With 19 stages the last
+       old credit reached the neighbour 25 cycles before its counter was
+       written, so the quiet-link rule was not reached at its limit.
    * - 4
      - Port 4 is disabled with three flits in the holding queue and credits
        still owed. Retires and returned credits reach registers behind the
@@ -69,8 +83,14 @@ far.
      - high
      - The gate enable includes the reset and ``scan_en``, and the reset lasts at
        least 16 cycles, beyond the gate's latency.
-     - Four-state reset simulation with every port disabled, not yet run. The
-       bench checks only that valids and credits are known after reset.
+     - Four-state reset simulation of the top's RTL (``make reset-sim``), run
+       with no access and again with every port enable held at 0 from time 0,
+       so that only the reset opens the port gates. Both pass. Every valid,
+       last and credit output is known from the first cycle after each
+       release, and so are the 8 gate enables of the port inputs and the write
+       and read enables of their 32 SRAM wrappers, which run on the gated
+       clock. With the gates held closed as well (the bad input) the 64
+       enables stay unknown and the run fails.
    * - 6
      - The enable bit sat in the table word, which is writable only while the
        stream is disabled, so a running stream could not be stopped. A flit

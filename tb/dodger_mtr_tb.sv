@@ -215,6 +215,34 @@ module dodger_mtr_tb;
   bit receive_drop [PORTS][IDS];
   int receive_dropped = 0;
 
+  // neighbours in recovery
+  bit send_ignore [PORTS][IDS];
+  longint send_credit_cycle [PORTS][IDS];
+  bit receive_disabled [PORTS][IDS];
+  int receive_refused = 0;
+
+  // Buffer stages on the array links, in both directions. The pin checks stay at the router's pins and the
+  // neighbours see the far ends. A sender that is a router of this design counts a returned credit 5 edges
+  // after its own pin (sender_credit_edges).
+  typedef struct packed {
+    logic valid;
+    logic last;
+    logic [STREAM_BITS-1:0] stream;
+    logic [DATA_BITS-1:0] data;
+  } link_flit;
+
+  typedef struct packed {
+    logic valid;
+    logic [STREAM_BITS-1:0] stream;
+  } link_credit;
+
+  int link_stages = 0;
+  int sender_credit_edges = 0;
+  link_flit inbound_link [EDGES][$];
+  link_flit outbound_link [EDGES][$];
+  link_credit upstream_link [EDGES][$];
+  link_credit downstream_link [EDGES][$];
+
   // credits returned by a neighbour without a flit, as a counter loaded from the downstream side
   int inject_left [PORTS];
   int inject_stream [PORTS];
@@ -331,6 +359,7 @@ module dodger_mtr_tb;
       fail($sformatf("valid %b or upstream credit %b on the pins while the core is in reset", out_valid, in_credit));
     end
     for (int o = 0; o < PORTS; o++) begin
+      link_flit arrival;
       if (out_valid[o] === 1'b1) begin
         int d;
         quiet = 0;
@@ -338,16 +367,6 @@ module dodger_mtr_tb;
         model.deliver(o, out_data[o], out_stream[o], out_last[o], cycle - 1);
         if (o == wake_output) begin
           check_wake(o, d);
-        end
-        receive_fill[o][d]++;
-        if (receive_size[o][d] == 0) begin
-          fail($sformatf("output %0d: flit for downstream stream %0d, which has no region", o, d));
-        end else if (receive_fill[o][d] > receive_size[o][d] && receive_drop[o][d]) begin
-          receive_fill[o][d]--;
-          receive_dropped++;
-        end else if (receive_fill[o][d] > receive_size[o][d]) begin
-          fail($sformatf("output %0d: downstream region of stream %0d overrun (%0d of %0d)", o, d, receive_fill[o][d],
-                         receive_size[o][d]));
         end
         if (out_data[o][TAG_INPUT +: 3] == 3'(order_input)) begin
           if (order_seen.size() == 0) begin
@@ -363,14 +382,95 @@ module dodger_mtr_tb;
           end
         end
       end
+      arrival = '{valid: out_valid[o] === 1'b1, last: out_last[o], stream: out_stream[o], data: out_data[o]};
+      if (o < EDGES) begin
+        outbound_link[o].push_back(arrival);
+        arrival = outbound_link[o].pop_front();
+      end
+      if (arrival.valid) begin
+        receive_flit(o, arrival.stream);
+      end
     end
     for (int i = 0; i < PORTS; i++) begin
+      link_credit arrival;
       if (in_credit[i] === 1'b1) begin
         quiet = 0;
         model.upstream_credit(i, in_credit_stream[i], cycle - 1);
-        send_credit[i][in_credit_stream[i]]++;
+      end
+      arrival = '{valid: in_credit[i] === 1'b1, stream: in_credit_stream[i]};
+      if (i < EDGES) begin
+        upstream_link[i].push_back(arrival);
+        arrival = upstream_link[i].pop_front();
+      end
+      if (arrival.valid) begin
+        send_credit_cycle[i][arrival.stream] = cycle;
+        if (!send_ignore[i][arrival.stream]) begin
+          send_credit[i][arrival.stream]++;
+        end
       end
     end
+  endfunction
+
+  // a flit reaches the downstream neighbour's region
+  function automatic void receive_flit(int o, int d);
+    if (receive_disabled[o][d]) begin
+      receive_refused++;
+      return;
+    end
+    receive_fill[o][d]++;
+    if (receive_size[o][d] == 0) begin
+      fail($sformatf("output %0d: flit for downstream stream %0d, which has no region", o, d));
+    end else if (receive_fill[o][d] > receive_size[o][d] && receive_drop[o][d]) begin
+      receive_fill[o][d]--;
+      receive_dropped++;
+    end else if (receive_fill[o][d] > receive_size[o][d]) begin
+      fail($sformatf("output %0d: downstream region of stream %0d overrun (%0d of %0d)", o, d, receive_fill[o][d],
+                     receive_size[o][d]));
+    end
+  endfunction
+
+  // empty links
+  function automatic void build_links();
+    for (int e = 0; e < EDGES; e++) begin
+      inbound_link[e].delete();
+      outbound_link[e].delete();
+      upstream_link[e].delete();
+      downstream_link[e].delete();
+      for (int k = 0; k < link_stages; k++) begin
+        inbound_link[e].push_back('0);
+        outbound_link[e].push_back('0);
+        downstream_link[e].push_back('0);
+      end
+      for (int k = 0; k < link_stages + sender_credit_edges; k++) begin
+        upstream_link[e].push_back('0);
+      end
+    end
+  endfunction
+
+  function automatic int flits_on_links();
+    int count = 0;
+    for (int e = 0; e < EDGES; e++) begin
+      for (int k = 0; k < inbound_link[e].size(); k++) begin
+        count += inbound_link[e][k].valid;
+      end
+      for (int k = 0; k < outbound_link[e].size(); k++) begin
+        count += outbound_link[e][k].valid;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int credits_on_links();
+    int count = 0;
+    for (int e = 0; e < EDGES; e++) begin
+      for (int k = 0; k < upstream_link[e].size(); k++) begin
+        count += upstream_link[e][k].valid;
+      end
+      for (int k = 0; k < downstream_link[e].size(); k++) begin
+        count += downstream_link[e][k].valid;
+      end
+    end
+    return count;
   endfunction
 
   // receivers consume one flit per cycle at most and return its credit
@@ -395,7 +495,6 @@ module dodger_mtr_tb;
         inject_left[o]--;
         credit_next[o] = 1;
         credit_stream_next[o] = STREAM_BITS'(inject_stream[o]);
-        model.downstream_credit(o, STREAM_BITS'(inject_stream[o]));
         quiet = 0;
       end else if (released >= 0) begin
         if (receive_fill[o][released] == 0) begin
@@ -405,7 +504,6 @@ module dodger_mtr_tb;
         end
         credit_next[o] = 1;
         credit_stream_next[o] = STREAM_BITS'(released);
-        model.downstream_credit(o, STREAM_BITS'(released));
         wake_credit[released].push_back(cycle);
         quiet = 0;
       end else if (!receive_stall_all[o] && count > 0 && random_percent(receive_rate[o])) begin
@@ -417,7 +515,6 @@ module dodger_mtr_tb;
             receive_next[o] = (index + 1) % count;
             credit_next[o] = 1;
             credit_stream_next[o] = STREAM_BITS'(d);
-            model.downstream_credit(o, STREAM_BITS'(d));
             quiet = 0;
             break;
           end
@@ -446,7 +543,6 @@ module dodger_mtr_tb;
           int index = (send_next[i] + k) % count;
           int s = send_list[i][index];
           if (send_left[i][s] > 0 && (send_blind[i][s] || send_credit[i][s] > 0)) begin
-            ingress_result result;
             logic last;
             send_next[i] = (index + 1) % count;
             if (send_packet[i][s] > 0) begin
@@ -464,8 +560,6 @@ module dodger_mtr_tb;
             if (!send_blind[i][s]) begin
               send_credit[i][s]--;
             end
-            result = model.ingress(i, STREAM_BITS'(s), last, data_next[i], cycle);
-            ingress_count[int'(result)]++;
             sent_flits++;
             quiet = 0;
             break;
@@ -478,6 +572,38 @@ module dodger_mtr_tb;
         stream_next[i] = STREAM_BITS'(noise);
         data_next[i] = {DATA_BITS / 32{noise}};
       end
+    end
+  endfunction
+
+  // link ends at the router's pins, where the model judges flits and credits
+  logic [PORTS-1:0] credit_pin;
+  logic [STREAM_BITS-1:0] credit_stream_pin [PORTS];
+  link_flit flit_pin [PORTS];
+
+  function automatic void drive_links();
+    for (int p = 0; p < PORTS; p++) begin
+      link_credit credit;
+      credit = '{valid: credit_next[p], stream: credit_stream_next[p]};
+      flit_pin[p] = '{valid: valid_next[p], last: last_next[p], stream: stream_next[p], data: data_next[p]};
+      if (p < EDGES) begin
+        downstream_link[p].push_back(credit);
+        credit = downstream_link[p].pop_front();
+        inbound_link[p].push_back(flit_pin[p]);
+        flit_pin[p] = inbound_link[p].pop_front();
+      end
+      credit_pin[p] = credit.valid;
+      credit_stream_pin[p] = credit.stream;
+      if (credit.valid) begin
+        model.downstream_credit(p, credit.stream);
+      end
+      if (flit_pin[p].valid) begin
+        ingress_result result;
+        result = model.ingress(p, flit_pin[p].stream, flit_pin[p].last, flit_pin[p].data, cycle);
+        ingress_count[int'(result)]++;
+      end
+    end
+    if (flits_on_links() != 0 || credits_on_links() != 0) begin
+      quiet = 0;
     end
   endfunction
 
@@ -494,16 +620,17 @@ module dodger_mtr_tb;
     end
     drive_receivers();
     drive_senders();
+    drive_links();
     if (window_open) begin
       window_cycles++;
     end
-    out_credit <= credit_next;
-    in_valid <= valid_next;
-    in_last <= last_next;
+    out_credit <= credit_pin;
     for (int p = 0; p < PORTS; p++) begin
-      out_credit_stream[p] <= credit_stream_next[p];
-      in_data[p] <= data_next[p];
-      in_stream[p] <= stream_next[p];
+      in_valid[p] <= flit_pin[p].valid;
+      in_last[p] <= flit_pin[p].last;
+      out_credit_stream[p] <= credit_stream_pin[p];
+      in_data[p] <= flit_pin[p].data;
+      in_stream[p] <= flit_pin[p].stream;
     end
   end
 
@@ -2070,6 +2197,237 @@ module dodger_mtr_tb;
     end
   endtask
 
+  // A sender that has a core reset loses its counter, and credits that reach it before the counter is
+  // written again match no stream.
+  function automatic void reset_sender(int i, int s);
+    send_left[i][s] = 0;
+    send_credit[i][s] = 0;
+    send_ignore[i][s] = 1;
+  endfunction
+
+  function automatic void rewrite_sender(int i, int s, int credit);
+    send_ignore[i][s] = 0;
+    send_credit[i][s] = credit;
+  endfunction
+
+  task automatic wait_links_clear(bit with_credits = 1, int limit = 2000);
+    int waited = 0;
+    while (flits_on_links() != 0 || (with_credits && credits_on_links() != 0)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail("links never cleared");
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_receiver_empty(int o, int d, int limit = 20000);
+    int waited = 0;
+    while (receive_fill[o][d] != 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("downstream region of output %0d stream %0d never drained", o, d));
+        break;
+      end
+    end
+  endtask
+
+  // every flit sent since the marks was accepted, and nothing overflowed
+  function automatic void expect_all_accepted(string what, longint sent_mark, longint accepted_mark,
+                                              longint overflowed_mark);
+    longint sent = sent_flits - sent_mark;
+    longint accepted = ingress_count[INGRESS_ACCEPTED] - accepted_mark;
+    longint overflowed = ingress_count[INGRESS_OVERFLOWED] - overflowed_mark;
+    $display("link_reset: %s, %0d flits sent, %0d accepted, %0d overflowed", what, sent, accepted, overflowed);
+    if (sent == 0 || accepted != sent || overflowed != 0) begin
+      fail($sformatf("%s: %0d flits sent, %0d accepted, %0d overflowed", what, sent, accepted, overflowed));
+    end
+  endfunction
+
+  function automatic void expect_sender_credit(int i, int s, int size);
+    if (send_credit[i][s] != size) begin
+      fail($sformatf("input %0d stream %0d: sender counter %0d after draining, region %0d", i, s, send_credit[i][s],
+                     size));
+    end
+  endfunction
+
+  // resets next to and in the router while flits and credits are in the array link stages
+  task automatic test_link_reset();
+    logic [31:0] data;
+    logic [31:0] overflowed_before;
+    int on_link;
+    int held;
+    int expected;
+    longint sent_mark;
+    longint accepted_mark;
+    longint overflowed_mark;
+    int reset_streams [3][2] = '{'{0, 2}, '{2, 3}, '{5, 4}};
+    logic [7:0] reset_masks [3] = '{8'h42, 8'h08, 8'h01};
+    int reset_bases [3] = '{32, 0, 0};
+    int reset_branches [4][2] = '{'{1, 2}, '{6, 2}, '{3, 3}, '{0, 4}};
+    if (link_stages == 0) begin
+      fail("link_reset needs link stages");
+    end
+    sender_credit_edges = 5;
+    build_links();
+    enable_ports();
+    receivers_free();
+
+    // The neighbour upstream of array north resets while a 20-flit region here holds 8 unread flits and
+    // more are on the link. Its counter is rewritten to 20 at once, so the flits beyond the free space
+    // must be dropped and counted, and the buffered ones must come out intact.
+    open_stream(0, 1, 8'h04, 0, 20, 1, 16);
+    receive_stall[2][1] = 1;
+    send(0, 1, 24);
+    wait_senders();
+    settle();
+    check_stream(0, 1);
+    read_register(port_address(0, WORD_OVERFLOWED), overflowed_before);
+    send(0, 1, 3);
+    wait_senders();
+    on_link = flits_on_links();
+    held = model.occupancy[0][1];
+    reset_sender(0, 1);
+    $display("link_reset: neighbour reset with %0d flits held and %0d on the link", held, on_link);
+    if (on_link == 0) begin
+      fail("no flit on the link at the neighbour's reset");
+    end
+    rewrite_sender(0, 1, 20);
+    send(0, 1, 20);
+    wait_senders();
+    settle();
+
+    // 20 flits into 20 - held - on_link free entries
+    expected = held + on_link;
+    read_register(port_address(0, WORD_OVERFLOWED), data);
+    $display("link_reset: OVERFLOWED rose by %0d, %0d expected", data - overflowed_before, expected);
+    if (data - overflowed_before != expected) begin
+      fail($sformatf("OVERFLOWED rose by %0d, expected %0d", data - overflowed_before, expected));
+    end
+    check_stream(0, 1);
+    receive_stall[2][1] = 0;
+    drain();
+    expect_sender_credit(0, 1, 20);
+
+    // The same neighbour resets in mid-traffic, with flits and credits on the link and unread flits held
+    // here behind a stalled downstream region. The recovery sequence follows: the stream is disabled
+    // here, the stall clears and the stream is read empty, the neighbour's counter is written as soon
+    // as that read has ended, and the stream is enabled here before the neighbour sends. The bad input
+    // early_counter_write writes the counter before the stream has drained.
+    receive_rate[2] = 70;
+    send(0, 1, ENDLESS);
+    wait_cycles(300);
+    receive_stall[2][1] = 1;
+    wait_cycles(6);
+    $display("link_reset: neighbour reset in traffic with %0d flits and %0d credits on the links", flits_on_links(),
+             credits_on_links());
+    if (flits_on_links() == 0 || credits_on_links() == 0) begin
+      fail("no flit or no credit on the links at the neighbour's reset");
+    end
+    reset_sender(0, 1);
+    wait_links_clear();
+    write_register(stream_address(0, 1, WORD_CONTROL), 0);
+    check_stream(0, 1);
+    if (model.unread(0, 1) == 0) begin
+      fail("no unread flit held at the disable");
+    end
+    if ($test$plusargs("early_counter_write")) begin
+      rewrite_sender(0, 1, 20);
+      $display("link_reset: neighbour counter written before the stream drained");
+    end
+    receive_stall[2][1] = 0;
+    data = 0;
+    while (data[0] == 0) begin
+      poll_register(stream_address(0, 1, WORD_STATUS), data);
+    end
+    if (!$test$plusargs("early_counter_write")) begin
+      rewrite_sender(0, 1, 20);
+      $display("link_reset: neighbour counter written %0d cycles after the last credit reached it",
+               cycle - send_credit_cycle[0][1]);
+    end
+    write_register(stream_address(0, 1, WORD_CONTROL), 1);
+    sent_mark = sent_flits;
+    accepted_mark = ingress_count[INGRESS_ACCEPTED];
+    overflowed_mark = ingress_count[INGRESS_OVERFLOWED];
+    send(0, 1, 200);
+    drain();
+    expect_all_accepted("after the neighbour's recovery", sent_mark, accepted_mark, overflowed_mark);
+    expect_sender_credit(0, 1, 20);
+    check_stream(0, 1);
+    check_counters();
+
+    // The router resets with flits and credits on the links in both directions and flits in the
+    // downstream regions, and the recovery sequence is followed with both neighbours.
+    random_receivers(60, 100);
+    foreach (reset_streams[k]) begin
+      open_stream(reset_streams[k][0], reset_streams[k][1], reset_masks[k], reset_bases[k], 32, reset_streams[k][1],
+                  24);
+      send(reset_streams[k][0], reset_streams[k][1], ENDLESS);
+    end
+    wait_cycles(400);
+    $display("link_reset: router reset with %0d flits and %0d credits on the links", flits_on_links(),
+             credits_on_links());
+    if (flits_on_links() == 0 || credits_on_links() == 0) begin
+      fail("no flit or no credit on the links at the router's reset");
+    end
+    assert_core_reset();
+
+    // the upstream neighbours send until their streams are stopped and flushed, and are then empty
+    wait_cycles(3);
+    stop_senders();
+
+    // the downstream neighbours disable the streams that the router fed and drain them
+    wait_links_clear(0);
+    held = 0;
+    foreach (reset_branches[k]) begin
+      receive_disabled[reset_branches[k][0]][reset_branches[k][1]] = 1;
+      held += receive_fill[reset_branches[k][0]][reset_branches[k][1]];
+    end
+    $display("link_reset: downstream regions hold %0d flits when their streams are disabled", held);
+    receivers_free();
+    foreach (reset_branches[k]) begin
+      wait_receiver_empty(reset_branches[k][0], reset_branches[k][1]);
+    end
+    wait_cycles(RESET_WINDOW);
+    model.end_reset_window();
+    #(core_period * 0.3);
+    core_rst_n = 1;
+    wait_core_ready();
+
+    // tables and counters here, then the upstream counters, then the enables from downstream up
+    foreach (reset_streams[k]) begin
+      program_stream(reset_streams[k][0], reset_streams[k][1], reset_masks[k], reset_bases[k], 32, reset_streams[k][1],
+                     24);
+    end
+    foreach (reset_streams[k]) begin
+      rewrite_sender(reset_streams[k][0], reset_streams[k][1], 32);
+    end
+    foreach (reset_branches[k]) begin
+      receive_disabled[reset_branches[k][0]][reset_branches[k][1]] = 0;
+    end
+    foreach (reset_streams[k]) begin
+      write_register(stream_address(reset_streams[k][0], reset_streams[k][1], WORD_CONTROL), 1);
+    end
+    enable_ports();
+    random_receivers(60, 100);
+    sent_mark = sent_flits;
+    accepted_mark = ingress_count[INGRESS_ACCEPTED];
+    overflowed_mark = ingress_count[INGRESS_OVERFLOWED];
+    foreach (reset_streams[k]) begin
+      send(reset_streams[k][0], reset_streams[k][1], 300);
+    end
+    drain();
+    expect_all_accepted("after the router's recovery", sent_mark, accepted_mark, overflowed_mark);
+    foreach (reset_streams[k]) begin
+      expect_sender_credit(reset_streams[k][0], reset_streams[k][1], 32);
+    end
+    $display("link_reset: %0d flits dropped by the disabled downstream neighbours", receive_refused);
+    check_open_streams();
+    check_counters();
+  endtask
+
   task automatic finish_run();
     int total;
     total = errors + model.errors;
@@ -2132,12 +2490,19 @@ module dodger_mtr_tb;
         receive_fill[p][s] = 0;
         receive_stall[p][s] = 0;
         receive_drop[p][s] = 0;
+        send_ignore[p][s] = 0;
+        send_credit_cycle[p][s] = 0;
+        receive_disabled[p][s] = 0;
       end
     end
+    if (!$value$plusargs("link_stages=%d", link_stages) && test_name == "link_reset") begin
+      link_stages = 4;
+    end
+    build_links();
     for (int k = 0; k < 5; k++) begin
       ingress_count[k] = 0;
     end
-    $display("run %s, seed %0d, core clock %.3f ns", test_name, seed, core_period);
+    $display("run %s, seed %0d, core clock %.3f ns, %0d link stages", test_name, seed, core_period, link_stages);
 
     // both domains start in reset
     core_rst_n = 0;
@@ -2165,6 +2530,7 @@ module dodger_mtr_tb;
       "review": test_review();
       "random": test_random();
       "sweep": test_sweep();
+      "link_reset": test_link_reset();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

@@ -224,6 +224,30 @@ module reset_x_tb;
   int core_cycles = 0;
   int apb_cycles = 0;
 
+  // gate enables and the control flops behind the gates of the port inputs, added by the probes bound below
+  localparam int GATED = PORTS * (2 * DATA_BITS / 64 + 1);
+  string   gated_names [GATED];
+  int      gated_unknown [GATED] = '{default: 0};
+  realtime gated_first [GATED];
+  int      gated_count = 0;
+
+  function automatic int add_gated(string name);
+    if (gated_count < GATED) begin
+      gated_names[gated_count] = name;
+    end
+    gated_count++;
+    return gated_count - 1;
+  endfunction
+
+  function automatic void note_gated(int index, logic value);
+    if (core_watch && index < GATED && $isunknown(value)) begin
+      if (gated_unknown[index] == 0) begin
+        gated_first[index] = $realtime;
+      end
+      gated_unknown[index]++;
+    end
+  endfunction
+
   always @(negedge core_clk) begin
     if (core_watch) begin
       core_cycles++;
@@ -250,8 +274,8 @@ module reset_x_tb;
     end
   end
 
-  // A bad input is given by plusargs: a reset held for zero cycles is never asserted, and x_input names an input
-  // that goes to X once both resets are released.
+  // A bad input is given by plusargs: a reset held for zero cycles is never asserted, x_input names an input
+  // that goes to X once both resets are released, and gates_closed holds the port gates closed.
   initial begin
     automatic int core_reset_cycles = 32;
     automatic int apb_reset_cycles = 8;
@@ -300,6 +324,12 @@ module reset_x_tb;
     if (x_input != "") begin
       $display("%s driven to X at %0.2f ns", x_input, $realtime);
     end
+    if ($test$plusargs("ports_disabled")) begin
+      $display("every port enable held at 0 from time 0");
+    end
+    if ($test$plusargs("gates_closed")) begin
+      $display("every port gate enable held at 0 from time 0");
+    end
 
     repeat (run_cycles) @(posedge core_clk);
 
@@ -324,13 +354,88 @@ module reset_x_tb;
       end
     end
 
+    begin
+      automatic int gated_failures = 0;
+      for (int index = 0; index < GATED; index++) begin
+        if (gated_unknown[index] != 0) begin
+          gated_failures++;
+          $display("FAIL %s: X or Z in %0d cycles, first at %0.2f ns", gated_names[index], gated_unknown[index],
+                   gated_first[index]);
+        end
+      end
+      $display("%0d gate enables and gated control flops read in %0d core cycles after release, %0d with X or Z",
+               gated_count, core_cycles, gated_failures);
+      if (gated_count != GATED) begin
+        $display("FAIL %0d gate probes found, %0d expected", gated_count, GATED);
+        gated_failures++;
+      end
+      failures += gated_failures;
+    end
+
     if (failures == 0 && core_cycles > 0 && apb_cycles > 0) begin
       $display("RESET X PASS");
     end else begin
-      $display("RESET X FAIL: %0d outputs", failures);
+      $display("RESET X FAIL: %0d signals", failures);
       $error("outputs unknown after reset");
     end
     $finish;
   end
 
 endmodule
+
+// Each port input's gate enable, and the write and read enables that its SRAM wrappers take on the gated clock.
+// The ports_disabled state holds the port enable at 0 from time 0, so that only the reset term can open the gate.
+module reset_x_gate_probe
+  import mtr_pkg::*;
+#(
+  parameter int BANKS = DATA_BITS / 64
+) (
+  input logic             clk,
+  input logic             gate_enable,
+  input logic [BANKS-1:0] write_enable,
+  input logic [BANKS-1:0] read_enable
+);
+
+  string name;
+  int    first;
+
+  initial begin
+    if ($test$plusargs("ports_disabled")) begin
+      force mtr_port_input.u_ingress.port_enable = 1'b0;
+    end
+    if ($test$plusargs("gates_closed")) begin
+      force mtr_port_input.gate_enable = 1'b0;
+    end
+
+    // reset_x_tb.dut.u_port_<edge>.u_<kind>.u_gate_probe
+    name = $sformatf("%m");
+    name = name.substr(15, name.len() - 14);
+    first = reset_x_tb.add_gated({name, " gate enable"});
+    for (int bank = 0; bank < BANKS; bank++) begin
+      void'(reset_x_tb.add_gated($sformatf("%s bank %0d write enable", name, bank)));
+      void'(reset_x_tb.add_gated($sformatf("%s bank %0d read enable", name, bank)));
+    end
+  end
+
+  // the enables are launched on the falling edge, the gate enable on the rising one
+  always @(negedge clk) begin
+    reset_x_tb.note_gated(first, gate_enable);
+  end
+
+  always @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      reset_x_tb.note_gated(first + 1 + 2 * bank, write_enable[bank]);
+      reset_x_tb.note_gated(first + 2 + 2 * bank, read_enable[bank]);
+    end
+  end
+
+endmodule
+
+bind mtr_port_input reset_x_gate_probe u_gate_probe (
+  .clk(clk),
+  .gate_enable(gate_enable),
+  .write_enable({banks[3].u_sram.write_enable_q, banks[2].u_sram.write_enable_q, banks[1].u_sram.write_enable_q,
+                 banks[0].u_sram.write_enable_q}),
+  .read_enable({banks[3].u_sram.read_enable_q, banks[2].u_sram.read_enable_q, banks[1].u_sram.read_enable_q,
+                banks[0].u_sram.read_enable_q})
+);
