@@ -53,8 +53,8 @@ signoff: finish
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-a0 || failed=1; \
 	$(MAKE) --no-print-directory signoff-b0 || failed=1; \
-	$(MAKE) --no-print-directory check-flow equivalence scan-sim reset-sim targets targets-cases targets-b0 flat-timing \
-	  flat-timing-case top-ir top-ir-case || failed=1; \
+	$(MAKE) --no-print-directory bench check-flow equivalence scan-sim reset-sim targets targets-cases targets-b0 flat-timing \
+	  flat-timing-case top-ir top-ir-case ir-path || failed=1; \
 	exit $$failed
 
 signoff-a0: finish

@@ -132,4 +132,19 @@ top-ir-case:
 	  CASE=tests/cases/dodger_mtr_partition_power_tenfold.tcl $(PNR) tests/top_ir.tcl; \
 	exit $$failed
 
-.PHONY: targets targets-b0 targets-cases flat-timing flat-timing-case top-ir top-ir-case
+# sign-off's top IR drop split along its path to a bump, from that run's own current and voltage files, and a cut
+# current file that must fail it
+IR_PATH = $(PYTHON_EXE) tests/ir_path.py --layout build/dodger_mtr/final.def --view build/mtr_port/views/mtr_port.lef \
+  --view build/mtr_crossbar/views/mtr_crossbar.lef
+ir-path:
+	@out=$(TOP_IR_OUT); mkdir -p $$out; failed=0; \
+	$(IR_PATH) --analysis build/signoff/dodger_mtr/ir VDD VSS > $$out/ir_path.txt 2>&1 || failed=1; \
+	cat $$out/ir_path.txt; \
+	if $(IR_PATH) --analysis tests/cases/ir_path_truncated VDD VSS > $$out/ir_path_case.txt 2>&1; then \
+	  echo "tests/cases/ir_path_truncated was not rejected"; failed=1; \
+	else \
+	  grep "^FAIL" $$out/ir_path_case.txt | sed 's/^/ir_path_truncated rejected: /'; \
+	fi; \
+	exit $$failed
+
+.PHONY: targets targets-b0 targets-cases flat-timing flat-timing-case top-ir top-ir-case ir-path
