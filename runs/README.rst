@@ -1,8 +1,9 @@
 Runs
 ====
 
-Each layout run that decided something, with the figures of its last stage. Timing is the layout flow's own: setup at
-SS, hold at FF, 5% derates, placement or extracted parasitics as the stage gives them, 680 ps. Runs 1 to 19 used the
+Each layout run that decided something, with the figures of its last stage. Timing is the layout flow's own (setup at
+SS, hold at FF, 5% derates, placement or extracted parasitics as the stage gives them, 680 ps), except in the rows of
+sign-off runs, whole or in part, which give sign-off's figures. Runs 1 to 19 used the
 trial netlists at ``STREAMS`` = 32 (runs 1 to 13 with stand-ins for the allocator, scheduler and branch credits), runs
 20 to 31 the whole RTL at 32, and runs 32 and later the RTL at 16. From run 60 on, extraction takes the platform's via resistance. Overflow is the global router's, against the capacity left
 by its 0.25 layer adjustment; DRC is the detailed router's count. Area is standard cells without fill and taps.
@@ -113,3 +114,7 @@ compares with later runs.
    "97","mtr_crossbar","whole B0 sign-off on run 95","+19.0","","+2.5","","","15,401","74.0%","SIGNOFF FAIL on transition alone: 21 pins over 80 ps, up to 86.7 ps, 20 of them behind in_data input pins; frozen, equivalence, goals (1.02% changed, 0.41% moved), IR 0.41%, DRC, LVS and mutants (26 of 30, 15 of 20) pass; the miss then listed"
    "98","mtr_port","whole B0 sign-off on run 95 with its misses listed","-0.1","","+1.1","","","7,844","71.3%","SIGNOFF OPEN: 28 checks pass, slack and electrical open on their rows"
    "99","dodger_mtr","whole B0 sign-off on run 95","-0.1","","-1.5","","","3,886 own","63.8%","SIGNOFF FAIL on slack: setup -0.11 ps at 2 local inputs and hold -1.5 ps at 3 in both modes; transition, frozen, equivalence, goals (1.77% changed, 0.17% moved), DRC, LVS and mutants (27 of 30, 19 of 20) pass; IR open on the tool's row (6.80%) and the levels open (port OPEN, crossbar FAIL); the slack misses then listed"
+   "100","dodger_mtr","B0 window trials by hand on run 99's layout and sign-off parasitics","","","","","","","","the capture registers' LVT and RVT twins narrow every window, and SLVT, as built, is best at both ends; with SLVT, BUFx5, BUFx6f and the port buffers in the window search, the best pair of changes opens the three shut windows to +3.5 to +4.1 ps, so the top's ECO searches that set (record b0_windows.rst)"
+   "101","dodger_mtr","final, the M8 mesh at 5.4 um and M9 straps of 2.6 um","+3.5","0","+5.4","","0","3,879 own","63.8%","29,578 cells, hold buffers 11.57% of the top's own area, 2.01% of the chip's; every stage after the grid changed with it; flat timing in func +3.5 ps setup at SS and +2.1 ps hold at FF, in shift +68.3 ps and +2.1 ps; own IR check 1.66% (VDD) and 1.42% (VSS)"
+   "102","dodger_mtr","sign-off's slack, electrical and ir checks on run 101","+2.8","","+2.5","","","","","IR 5.47% (VDD) and 4.83% (VSS) at u_port_west, from 6.80% and 6.01% in run 91; the mesh is kept (record top_ir_split.rst)"
+   "103","dodger_mtr","whole sign-off on run 101","+2.8","","+2.5","","","3,879 own","63.8%","SIGNOFF OPEN: 28 checks pass, among them DRC, LVS, equivalence, mutants (27 of 30, 19 of 20), levels and power (514.7 mW); IR 5.47% and 4.83% open on the tool's row, of which 4.07 points on VDD lie in the port's own M6 pin"

@@ -1,19 +1,19 @@
 name,figure,value
 dodger_mtr,bench_cycles,10816
 dodger_mtr,bench_output_gbps,376.5
-dodger_mtr,cell_area_um2,3886.08
+dodger_mtr,cell_area_um2,3878.63
 dodger_mtr,core_area_um2,130899
 dodger_mtr,die_area_um2,131682
 dodger_mtr,excepted_endpoints,744
 dodger_mtr,exceptions,18
-dodger_mtr,hold_slack_ns,0.000937
+dodger_mtr,hold_slack_ns,0.002517
 dodger_mtr,max_delays_ns,0.68
 dodger_mtr,period_ns,0.68
-dodger_mtr,power_mw,514.92
-dodger_mtr,setup_slack_ns,0.000931
+dodger_mtr,power_mw,514.75
+dodger_mtr,setup_slack_ns,0.002778
 dodger_mtr,synth_cells,10275
 dodger_mtr,timed_endpoints,34173
-dodger_mtr,wire_length_um,550606
+dodger_mtr,wire_length_um,549814
 dodger_mtr_b0,bench_cycles,10816
 dodger_mtr_b0,bench_output_gbps,376.5
 dodger_mtr_b0,cell_area_um2,3885.5
