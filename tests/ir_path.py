@@ -267,15 +267,19 @@ class Grid:
         solutions = []
         if not significant:
             solutions.append({index: 1 for index in incident})
+
+        # small currents can add up to more than the rounding (the middle row of sub-vias under a 2.6 um M9
+        # strap), so a pattern is kept when some signing of them balances it
+        small_sums = [(sum(sign * self.edges[index][2] for index, sign in zip(small, signs)), signs)
+                      for signs in itertools.product((1, -1), repeat=len(small))]
         for signs in itertools.product((1, -1), repeat=max(len(significant) - 1, 0)):
             if not significant:
                 break
             signs = dict(zip(significant, (1,) + signs))
             residual = sum(sign * self.edges[index][2] for index, sign in signs.items())
-            if abs(residual) <= tolerance:
-                for index in sorted(small, key=lambda index: -self.edges[index][2]):
-                    signs[index] = -1 if residual > 0 else 1
-                    residual += signs[index] * self.edges[index][2]
+            offset, small_signs = min(small_sums, key=lambda pair: abs(residual + pair[0]))
+            if abs(residual + offset) <= tolerance:
+                signs.update(zip(small, small_signs))
                 solutions.append(signs)
         self.patterns[node] = (solutions, tolerance)
         return self.patterns[node]
