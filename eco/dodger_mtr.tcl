@@ -7,11 +7,12 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 # above sign-off's (runs 78 and 83), so a later round on it could not judge them
 set eco_rounds 2
 
-# the die inputs' floors and aims, on sign-off's parasitics
-set input_setup_floor 0.5
+# the die inputs' floors and aims, on sign-off's parasitics. sign-off's own timing read the die inputs' setup up to
+# 1.5 ps below the flow's on the same parasitics (local_east_in_data[29], run 104's first round), and hold alike
+set input_setup_floor 2.0
 set input_hold_floor 0.5
-set input_setup_aim 1.5
-set input_hold_aim 1.5
+set input_setup_aim 2.5
+set input_hold_aim 1.0
 
 proc eco_shortfall {} {
   round_shortfall
