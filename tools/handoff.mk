@@ -1,0 +1,115 @@
+# the views handed over with each revision, gathered from its routed layouts into build/handoff/REVISION. every file is
+# a copy, since the flow rewrites its outputs in place and a linked hand-off would change with them
+HANDOFF = build/handoff
+HANDOFF_CORNERS = ss tt ff
+HANDOFF_MODES = func shift
+HANDOFF_FILES = dodger_mtr.gds $(foreach level,$(LEVELS),$(level).lef $(level).v $(level).spef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),$(level).$(mode).sdc))
+
+handoff_copy = mkdir -p $(@D) && cp $(1) $@.part && mv $@.part $@
+
+# revision A0 from build/, B0 from build/b0/, each with the modes of its own sign-off configuration
+handoff_source_a0 = build
+handoff_source_b0 = build/b0
+handoff_config_a0 = signoff/$(1).toml
+handoff_config_b0 = signoff/$(1)_b0.toml
+handoff_sdc_a0 = constraints/$(1).$(2).sdc
+handoff_sdc_b0 = constraints/$(1).$(2).sdc constraints/b0.sdc
+
+# the die's views, one session a corner with the partitions' views of that corner and the LEF in the slow one;
+# arguments: revision, source folder, corner, its name in file names, the files that a failed run must not leave behind
+handoff_die_env = BUILD=$(2) CORNER=$(3) SDC_NO_DRIVING_CELL=1 HANDOFF_OUT=$(HANDOFF)/$(1)
+handoff_die_run = mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/logs/$(1) && \
+  $(call pnr_run,dodger_mtr,$(call handoff_die_env,$(1),$(2),$(3)),flow/handoff.tcl,$(HANDOFF)/logs/$(1)/dodger_mtr_$(4).log) \
+  || { rm -f $(5); exit 1; }
+
+define handoff_die_corner
+$(HANDOFF)/$(1)/dodger_mtr_$(3).lib: $(2)/dodger_mtr/final.odb $(2)/dodger_mtr/final.spef flow/handoff.tcl \
+    constraints/dodger_mtr.func.sdc $(foreach level,$(PARTITIONS),$(2)/$(level)/views/$(level)_$(3).lib)
+	$$(call handoff_die_run,$(1),$(2),$(4),$(3),$$@)
+
+endef
+
+define handoff_partition_views
+$(HANDOFF)/$(1)/$(3).lef: $(2)/$(3)/views/$(3).lef
+	$$(call handoff_copy,$$<)
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(3)_$(corner).lib): $(HANDOFF)/$(1)/%.lib: $(2)/$(3)/views/%.lib
+	$$(call handoff_copy,$$<)
+
+endef
+
+define handoff_sdc
+$(HANDOFF)/$(1)/$(2).$(3).sdc: $(call handoff_config_$(1),$(2)) $(call handoff_sdc_$(1),$(2),$(3)) flow/handoff.py
+	mkdir -p $$(@D)
+	$(PYTHON_EXE) flow/handoff.py sdc --config $(call handoff_config_$(1),$(2)) --mode $(3) --out $$@
+
+endef
+
+define handoff_revision
+$(HANDOFF)/$(1)/dodger_mtr.lef $(HANDOFF)/$(1)/dodger_mtr_ss.lib &: $(2)/dodger_mtr/final.odb $(2)/dodger_mtr/final.spef \
+    flow/handoff.tcl constraints/dodger_mtr.func.sdc $(foreach level,$(PARTITIONS),$(2)/$(level)/views/$(level)_ss.lib)
+	$$(call handoff_die_run,$(1),$(2),SS,ss,$(HANDOFF)/$(1)/dodger_mtr.lef $(HANDOFF)/$(1)/dodger_mtr_ss.lib)
+
+$(call handoff_die_corner,$(1),$(2),tt,TT)
+$(call handoff_die_corner,$(1),$(2),ff,FF)
+
+# the die's GDS is merged already; the check finds each partition's drawn cell in it
+$(HANDOFF)/$(1)/dodger_mtr.gds: $(2)/dodger_mtr/final.gds $(foreach level,$(PARTITIONS),$(2)/$(level)/final.gds) flow/handoff.py
+	mkdir -p $(HANDOFF)/logs/$(1)
+	$(PYTHON_EXE) flow/handoff.py gds --die $$< $(foreach level,$(PARTITIONS),--partition $(2)/$(level)/final.gds) \
+	  > $(HANDOFF)/logs/$(1)/gds.log 2>&1 || (cat $(HANDOFF)/logs/$(1)/gds.log; exit 1)
+	cat $(HANDOFF)/logs/$(1)/gds.log
+	$$(call handoff_copy,$$<)
+
+$(foreach level,$(PARTITIONS),$(call handoff_partition_views,$(1),$(2),$(level)))
+
+# the routed netlist is the one that the last stage wrote with its database, scan chains stitched
+$(foreach level,$(LEVELS),$(HANDOFF)/$(1)/$(level).v): $(HANDOFF)/$(1)/%.v: $(2)/%/final.v $(2)/%/final.odb
+	@if [ $$< -ot $$(word 2,$$^) ]; then echo "FAIL handoff: $$< is older than $$(word 2,$$^)"; exit 1; fi
+	$$(call handoff_copy,$$<)
+
+$(foreach level,$(LEVELS),$(HANDOFF)/$(1)/$(level).spef): $(HANDOFF)/$(1)/%.spef: $(2)/%/final.spef
+	$$(call handoff_copy,$$<)
+
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(1),$(level),$(mode))))
+
+$(HANDOFF)/$(1)/manifest.tsv: $(addprefix $(HANDOFF)/$(1)/,$(HANDOFF_FILES)) flow/handoff.py
+	$(PYTHON_EXE) flow/handoff.py manifest --folder $(HANDOFF)/$(1) $(addprefix --level ,$(LEVELS)) $(HANDOFF_FILES)
+
+handoff-$(1): $(HANDOFF)/$(1)/manifest.tsv
+
+endef
+$(foreach revision,a0 b0,$(eval $(call handoff_revision,$(revision),$(handoff_source_$(revision)))))
+
+handoff: handoff-a0 handoff-b0 handoff-case
+
+# the folder's check once on A0's views less those named in tests/cases/handoff_missing_views.txt, each of which must be
+# reported missing, and the GDS check once on a partition's GDS in place of the die's
+handoff-case: $(HANDOFF)/a0/manifest.tsv
+	@out=$(HANDOFF)/cases; failed=0; \
+	rm -rf $$out/missing_views; mkdir -p $$out/missing_views; \
+	cp -l $(addprefix $(HANDOFF)/a0/,$(HANDOFF_FILES)) $$out/missing_views/; \
+	missing=$$(grep -v '^#' tests/cases/handoff_missing_views.txt); \
+	for name in $$missing; do rm $$out/missing_views/$$name || failed=1; done; \
+	if $(PYTHON_EXE) flow/handoff.py manifest --folder $$out/missing_views $(addprefix --level ,$(LEVELS)) $(HANDOFF_FILES) \
+	    > $$out/missing_views.log 2>&1; then \
+	  echo "tests/cases/handoff_missing_views.txt passed the check"; failed=1; \
+	else \
+	  for name in $$missing; do \
+	    verdict=$$(grep "^FAIL handoff: $$name is missing" $$out/missing_views.log) && \
+	      echo "tests/cases/handoff_missing_views.txt rejected: $$verdict" || \
+	      { echo "$$name not reported missing, see $$out/missing_views.log"; failed=1; }; \
+	  done; \
+	fi; \
+	rm -rf $$out/missing_views; \
+	if $(PYTHON_EXE) flow/handoff.py gds --die build/mtr_port/final.gds \
+	    $(foreach level,$(PARTITIONS),--partition build/$(level)/final.gds) > $$out/unmerged_die.log 2>&1; then \
+	  echo "build/mtr_port/final.gds passed the check as the die's GDS"; failed=1; \
+	else \
+	  grep "^FAIL gds" $$out/unmerged_die.log | sed "s|^|build/mtr_port/final.gds as the die's GDS rejected: |" | grep . || \
+	    { echo "no verdict, see $$out/unmerged_die.log"; failed=1; }; \
+	fi; \
+	exit $$failed
+
+.PHONY: handoff handoff-a0 handoff-b0 handoff-case
