@@ -9,6 +9,7 @@ all: place
 include tools/synth.mk
 include tools/pnr.mk
 include tools/eco.mk
+include tools/handoff.mk
 include tools/eqcheck.mk
 include tools/scan_sim.mk
 include tools/reset_sim.mk
@@ -54,7 +55,7 @@ signoff: finish
 	$(MAKE) --no-print-directory signoff-a0 || failed=1; \
 	$(MAKE) --no-print-directory signoff-b0 || failed=1; \
 	$(MAKE) --no-print-directory bench check-flow equivalence scan-sim reset-sim targets targets-cases targets-b0 flat-timing \
-	  flat-timing-case top-ir top-ir-case ir-path || failed=1; \
+	  flat-timing-case top-ir top-ir-case ir-path handoff || failed=1; \
 	exit $$failed
 
 signoff-a0: finish
