@@ -50,7 +50,7 @@ ci-early: place views
 # every level from a clean checkout to GDS, the whole sign-off of each, partitions first, then revision B0 by its ECO
 # from A0's layouts and sign-off parasitics, with its own sign-off, then the project's own checks. each level's report
 # lands in build/signoff/NAME, where the top's run finds its partitions' verdicts
-signoff: finish
+signoff: finish views
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-a0 || failed=1; \
 	$(MAKE) --no-print-directory signoff-b0 || failed=1; \
@@ -58,7 +58,7 @@ signoff: finish
 	  flat-timing-case top-ir top-ir-case ir-path handoff || failed=1; \
 	exit $$failed
 
-signoff-a0: finish
+signoff-a0: finish views
 	@failed=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out build/signoff/$$level || failed=1; \
