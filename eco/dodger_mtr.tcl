@@ -7,14 +7,70 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 # above sign-off's (runs 78 and 83), so a later round on it could not judge them
 set eco_rounds 2
 
-# the die inputs' floors and aims, on sign-off's parasitics. sign-off's own timing read the die inputs' setup up to
-# 1.5 ps below the flow's on the same parasitics (local_east_in_data[29], run 104's first round), and hold alike
-set input_setup_floor 2.0
+# the die inputs' floors and aims in sign-off's timing. the last round's routing moves a window by a fraction of a
+# picosecond, which the floors leave room for
+set input_setup_floor 1.0
 set input_hold_floor 0.5
-set input_setup_aim 2.5
+set input_setup_aim 1.5
 set input_hold_aim 1.0
 
+# those floors and aims are sign-off's figures. the die inputs' delays count from a reference register's clock: the one
+# nearest the mean clock arrival. sign-off times each corner in a session of its own and takes the register nearest
+# that corner's mean, while the flow, with both corners loaded, takes one register for both (at A0's top on sign-off's
+# parasitics: band[4].u_link.port_in_data[38] at SS and band[1].u_link.pin_out_data[213] at FF against the flow's
+# u_cfg.cfg_wdata[91], whose late clock at SS comes 0.75 ps earlier and whose early clock at FF 0.37 ps later). each
+# round therefore reads sign-off's reference register of each corner from the timing that sign-off wrote beside the
+# parasitics the round starts from, times its clock in the flow on the parasitics at hand, and moves the setup floor
+# and aim by the late difference at SS and the hold floor and aim by the early difference at FF
+set window_figures [list $input_setup_floor $input_hold_floor $input_setup_aim $input_hold_aim]
+set signoff_timing [file join [file dirname $eco_start_parasitics] timing func]
+
+proc signoff_reference {corner} {
+  set path [file join $::signoff_timing $corner sta.tsv]
+  set stream [open $path]
+  while {[gets $stream line] >= 0} {
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "reference" && [lindex $fields 1] eq "core_clk"} {
+      close $stream
+      return [lindex $fields 2]
+    }
+  }
+  close $stream
+  error "no reference register of core_clk in $path"
+}
+set signoff_references [dict create ss [signoff_reference SS] ff [signoff_reference FF]]
+
+# the early or late arrival of core_clk's rising edge at a register's clock pin, in one scene
+proc clock_arrival_at {pin scene bound} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no arrival of core_clk at [get_full_name $pin] in scene $scene: $text"
+  }
+  return [expr {$bound eq "late" ? $late : $early}]
+}
+
+proc calibrate_windows {} {
+  set pin [lindex [at_mean_arrival core_clk] 3]
+  set shift [dict create]
+  foreach {scene bound} {ss late ff early} {
+    set signoff_pin [get_pins [dict get $::signoff_references $scene]]
+    set signoff_time [clock_arrival_at $signoff_pin $scene $bound]
+    set flow_time [clock_arrival_at $pin $scene $bound]
+    dict set shift $scene [expr {$signoff_time - $flow_time}]
+    puts [format "die input reference, %s clock at %s: sign-off's %s %.2f ps, the flow's %s %.2f ps" $bound $scene \
+      [get_full_name $signoff_pin] $signoff_time [get_full_name $pin] $flow_time]
+  }
+  lassign $::window_figures setup_floor hold_floor setup_aim hold_aim
+  set ::input_setup_floor [expr {$setup_floor + [dict get $shift ss]}]
+  set ::input_setup_aim [expr {$setup_aim + [dict get $shift ss]}]
+  set ::input_hold_floor [expr {$hold_floor - [dict get $shift ff]}]
+  set ::input_hold_aim [expr {$hold_aim - [dict get $shift ff]}]
+  puts [format "die input windows on the flow's timing: setup floor %.2f ps and aim %.2f ps, hold floor %.2f ps and aim\
+    %.2f ps" $::input_setup_floor $::input_setup_aim $::input_hold_floor $::input_hold_aim]
+}
+
 proc eco_shortfall {} {
+  calibrate_windows
   round_shortfall
 }
 
