@@ -20,6 +20,11 @@ set buffer_slack 30
 # loads further than this from their driver, in um, get a buffer halfway where the path has the slack for it, in ps
 set repeater_reach 15
 set repeater_slack 25
+# a net that an input port drives has the constraints' driving cell at the pin and the whole wire behind it, so a
+# repeater there takes the wire's delay off the path's first stage, and most of its own delay back (at the port's
+# xbar_local_out_data[120], 53 um: 26.9 ps in the pin's stage and 56.9 ps in the buffer behind it, whose input slew is
+# 74 ps at SS); such a net needs less slack for its repeater
+set repeater_port_slack 10
 set repeater_room 8
 set repeater_split 0.75
 set repeater_targets [dict create]
@@ -458,7 +463,8 @@ proc repeat_long_nets {} {
         continue
       }
     }
-    if {[string is double -strict $slack] && $slack < $::repeater_slack} continue
+    set needed [expr {$driver eq "" ? $::repeater_port_slack : $::repeater_slack}]
+    if {[string is double -strict $slack] && $slack < $needed} continue
     set location ""
     foreach fraction {0.5 0.4 0.6 0.3 0.7 0.2 0.8} {
       set point [list [expr {$source_x + ($far_x - $source_x) * $fraction}] \
