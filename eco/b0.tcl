@@ -519,9 +519,19 @@ proc row_occupancy {} {
     set box [$row getBBox]
     dict lappend rows [$box yMin] [list segment [$box xMin] [$box xMax]]
   }
+  # the floorplan's hard placement blockages (the hold whitespace beside the SRAMs' pin edges) look free, but the
+  # legalizer places nothing in them: a repeater aimed there was carried 16 to 37 um away and taken out again
+  set boxes {}
   foreach inst [$::block getInsts] {
     if {[string match FILLER* [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
+    lappend boxes [$inst getBBox]
+  }
+  foreach blockage [$::block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend boxes [$blockage getBBox]
+    }
+  }
+  foreach box $boxes {
     set first [expr {$::row_origin + ([$box yMin] - $::row_origin) / $::row_height * $::row_height}]
     for {set y $first} {$y < [$box yMax]} {incr y $::row_height} {
       if {[dict exists $rows $y]} {
