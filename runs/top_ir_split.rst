@@ -116,3 +116,23 @@ is unchanged by it.
 The tool's row stays in the pending list with the figure that remains and this split, and ``make top-ir`` stands in.
 The top's and the worst partition's drops add to 6.26% with sign-off's figure and to 2.45% (VDD) and 2.28% (VSS) with
 the own check, against the 3% that the two levels share.
+
+Sign-off 1.6d
+-------------
+
+With the sign-off command at version 1.6d, the check reads the ports' current differently. Run 109 (sign-off's
+slack, electrical and ir checks on A0's top, rebuilt from a clean checkout as run 107 and equal to run 101) reads
+1.60% on VDD at ``band[6].u_link.port_in_data[227]`` (361.557, 1.35) and 1.30% on VSS at
+``clkbuf_leaf_134_register_clock`` (355.968, 5.94), both at the die's east edge and against the top's 2%, and the
+check passes; the project's own spread check read 1.66% and 1.42% on the same grid (run 101). With the port's 0.79% and
+0.86% the two levels add to 2.39% (VDD) and 2.16% (VSS), within the 3% they share. The tool's rows for A0 and B0 and the
+share row left the pending list; ``make top-ir`` and ``make ir-path`` stay as the project's own checks.
+
+================ ============================ ============================
+Figure           run 103 (earlier version)    run 109 (sign-off 1.6d)
+================ ============================ ============================
+top, VDD         5.47% at u_port_west's pin   1.60% at the east edge
+top, VSS         4.83% at u_port_west's pin   1.30% at the east edge
+top + port, VDD  6.26%                        2.39%
+verdict          OPEN on the tool's row       pass
+================ ============================ ============================
