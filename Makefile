@@ -10,7 +10,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/eco.mk
 include tools/handoff.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/scan_sim.mk
 include tools/reset_sim.mk
 include tools/bench_sim.mk

@@ -28,7 +28,7 @@ build/%/place.v: build/%/place.odb flow/netlist.tcl flow/setup.tcl
 
 # the checker refuses paths through the build link and inputs in its own folder, so it runs in the resolved folder
 # with its inputs one level down; scan is held off and scan_out leaves both sides, because the RTL has no chains
-build/%/eqcheck.ok: build/%/$(EQCHECK_NETLIST) $(EQCHECK_SOURCES) tools/eqcheck.mk tools/eqcheck_job.yaml tools/drop_ports.py
+build/%/eqcheck.ok: build/%/$(EQCHECK_NETLIST) $(EQCHECK_SOURCES) tools/equivalence.mk tools/eqcheck_job.yaml tools/drop_ports.py
 	rm -f $@
 	@work=$$(realpath build/$*)/eqcheck; \
 	rm -rf $$work; \
