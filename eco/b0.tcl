@@ -20,11 +20,6 @@ set buffer_slack 30
 # loads further than this from their driver, in um, get a buffer halfway where the path has the slack for it, in ps
 set repeater_reach 15
 set repeater_slack 25
-# a net that an input port drives has the constraints' driving cell at the pin and the whole wire behind it, so a
-# repeater there takes the wire's delay off the path's first stage, and most of its own delay back (at the port's
-# xbar_local_out_data[120], 53 um: 26.9 ps in the pin's stage and 56.9 ps in the buffer behind it, whose input slew is
-# 74 ps at SS); such a net needs less slack for its repeater
-set repeater_port_slack 10
 set repeater_room 8
 set repeater_split 0.75
 set repeater_targets [dict create]
@@ -463,8 +458,7 @@ proc repeat_long_nets {} {
         continue
       }
     }
-    set needed [expr {$driver eq "" ? $::repeater_port_slack : $::repeater_slack}]
-    if {[string is double -strict $slack] && $slack < $needed} continue
+    if {[string is double -strict $slack] && $slack < $::repeater_slack} continue
     set location ""
     foreach fraction {0.5 0.4 0.6 0.3 0.7 0.2 0.8} {
       set point [list [expr {$source_x + ($far_x - $source_x) * $fraction}] \
@@ -519,19 +513,9 @@ proc row_occupancy {} {
     set box [$row getBBox]
     dict lappend rows [$box yMin] [list segment [$box xMin] [$box xMax]]
   }
-  # the floorplan's hard placement blockages (the hold whitespace beside the SRAMs' pin edges) look free, but the
-  # legalizer places nothing in them: a repeater aimed there was carried 16 to 37 um away and taken out again
-  set boxes {}
   foreach inst [$::block getInsts] {
     if {[string match FILLER* [[$inst getMaster] getName]]} continue
-    lappend boxes [$inst getBBox]
-  }
-  foreach blockage [$::block getBlockages] {
-    if {![$blockage isSoft]} {
-      lappend boxes [$blockage getBBox]
-    }
-  }
-  foreach box $boxes {
+    set box [$inst getBBox]
     set first [expr {$::row_origin + ([$box yMin] - $::row_origin) / $::row_height * $::row_height}]
     for {set y $first} {$y < [$box yMax]} {incr y $::row_height} {
       if {[dict exists $rows $y]} {
