@@ -1268,11 +1268,9 @@ register or largest cell still at fault takes its twin of the next faster
 threshold voltage, which has the same outline. A net whose far loads lie more
 than 15 um from its driver, or from the input pin that drives it, gets a buffer
 about halfway to them where the rows have room and the path has 25 ps of setup
-slack, or 10 ps where an input pin drives the net, since the buffer then takes
-the wire's delay off the pin's stage. Placement blockages, such as the hold
-whitespace beside the SRAMs' pin edges, count as taken. A buffer that
-legalization then puts where it no longer splits its net is taken out again. A delay cell that drives such a net is moved next to its
-load instead, since its slow edge is what gives its delay. A net whose driver
+slack, whether a cell or an input pin drives the net. A buffer that
+legalization then puts where it no longer splits its net is taken out again.
+A delay cell that drives such a net is moved next to its load instead, since its slow edge is what gives its delay. A net whose driver
 is at its largest cell gets one buffer beside the driver where its path has 30
 ps of setup slack and the rows there have room. The scan enable and scan mode
 trees are repaired with those ports free and every other net held, since both
