@@ -1260,23 +1260,28 @@ are written on sign-off's parasitics of their last round, since the flow's own
 extraction reads their setup a few picoseconds worse and a view carries that
 into its minimum period.
 
-A round first gives each driver that breaks 76 ps of transition (80 ps less a
-5% margin) the next larger cell of its function and threshold voltage. A
-register at fault takes its next larger size only where the wider cell fits on
-the free sites to its right, so that neither it nor a neighbour moves, and a
-register or largest cell still at fault takes its twin of the next faster
-threshold voltage, which has the same outline. A net whose far loads lie more
-than 15 um from its driver, or from the input pin that drives it, gets a buffer
-about halfway to them where the rows have room and the path has 25 ps of setup
-slack, whether a cell or an input pin drives the net. A buffer that
-legalization then puts where it no longer splits its net is taken out again.
-A delay cell that drives such a net is moved next to its load instead, since its slow edge is what gives its delay. A net whose driver
-is at its largest cell gets one buffer beside the driver where its path has 30
-ps of setup slack and the rows there have room. The scan enable and scan mode
-trees are repaired with those ports free and every other net held, since both
-modes hold them constant. Hold is then repaired to 1 ps over the 10 ps
-uncertainty, and setup by sizing and buffering only, without restructuring
-logic or touching the clock tree, each followed by the transition steps again.
+A round first gives each driver that breaks 76 ps of transition (80 ps less a 5%
+margin) the next larger cell of its function and threshold voltage. A register
+at fault takes its next larger size only where the wider cell fits on the free
+sites to its right, so that neither it nor a neighbour moves, and a register or
+largest cell still at fault takes its twin of the next faster threshold voltage,
+which has the same outline. A net whose far loads lie more than 15 um from its
+driver, or from the input pin that drives it, gets a buffer about halfway to
+them where the rows have room and the path has 25 ps of setup slack, whether a
+cell or an input pin drives the net. A buffer that legalization then puts where
+it no longer splits its net is taken out again. A delay cell that drives such a
+net is moved next to its load instead, since its slow edge is what gives its
+delay. A net from an input port to a single buffer or inverter more than 4 um
+from the pin, whose slew breaks the limit, has that cell moved next to the pin:
+the constraints' driving cell, outside the level, then drives a short wire, and
+the cell, which the ECO may size, drives the rest. A cell that legalization puts
+no nearer its pin goes back to its old site. A net whose driver is at its
+largest cell gets one buffer beside the driver where its path has 30 ps of setup
+slack and the rows there have room. The scan enable and scan mode trees are
+repaired with those ports free and every other net held, since both modes hold
+them constant. Hold is then repaired to 1 ps over the 10 ps uncertainty, and
+setup by sizing and buffering only, without restructuring logic or touching the
+clock tree, each followed by the transition steps again.
 
 At the top, a die input short of its window first tries the threshold-voltage
 twins of its path's buffers and delay cells, then each of them and each pair of

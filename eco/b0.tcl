@@ -23,6 +23,10 @@ set repeater_slack 25
 set repeater_room 8
 set repeater_split 0.75
 set repeater_targets [dict create]
+# an input port's only load, a buffer or inverter, that the port's driving cell drives over more than this, in um, and
+# whose pin breaks the slew limit, moves next to the port's pin
+set port_buffer_reach 4
+set port_buffer_moves [dict create]
 set eco_rounds 2
 set eco_start_parasitics [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : ""}]
 if {[file exists eco/$level.tcl]} {
@@ -422,6 +426,7 @@ proc repeat_long_nets {} {
   }
   set repeaters 0
   set moved 0
+  set port_moves 0
   set moved_cells {}
   set rows [row_occupancy]
   set buffer_width [[[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] getWidth]
@@ -441,6 +446,11 @@ proc repeat_long_nets {} {
         set far_x [expr {$far_x + $x}]
         set far_y [expr {$far_y + $y}]
       }
+    }
+    if {[port_buffer_to_pin $net $loads $source_x $source_y]} {
+      lappend moved_cells [$::block findInst [get_full_name [get_cells -of_objects [lindex $loads 0]]]]
+      incr port_moves
+      continue
     }
     if {![llength $far]} continue
     set far_x [expr {$far_x / [llength $far]}]
@@ -481,9 +491,59 @@ proc repeat_long_nets {} {
   }
   set_max_transition $::slew_limit [current_design]
   puts "slew: [dict size $nets] nets at fault, $repeaters given a buffer halfway to their far loads, $moved delay cells\
-    moved to their load"
+    moved to their load, $port_moves port buffers moved to their pin"
   legalize_repeaters [concat $moved_cells [lmap name [dict keys $::repeater_targets] {$::block findInst $name}]]
   drop_drifted_repeaters
+  keep_port_buffer_moves
+}
+
+# a net from an input port to one buffer or inverter is driven by the port's driving cell, outside the level, over the
+# whole wire. where that wire breaks the slew limit, the buffer moves next to the pin: the port's wire becomes short and
+# the buffer, a cell of this level that the ECO may size, drives the rest. the move counts against the budget of moved
+# cells
+proc port_buffer_to_pin {net loads source_x source_y} {
+  if {[llength $loads] != 1 || [get_pins -quiet -of_objects $net -filter "direction == output"] ne ""} {
+    return 0
+  }
+  set load [lindex $loads 0]
+  set inst [$::block findInst [get_full_name [get_cells -of_objects $load]]]
+  if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch]
+      || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  lassign [pin_location $load] x y
+  set distance [expr {abs($x - $source_x) + abs($y - $source_y)}]
+  if {$distance <= $::port_buffer_reach} {
+    return 0
+  }
+  set micron [$::block getDbUnitsPerMicron]
+  set core [$::block getCoreArea]
+  set master [$inst getMaster]
+  set left [expr {round($source_x * $micron) - [$master getWidth] / 2}]
+  set bottom [expr {round($source_y * $micron) - [$master getHeight] / 2}]
+  set left [expr {min(max($left, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set bottom [expr {min(max($bottom, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  dict set ::port_buffer_moves [$inst getName] [list {*}[$inst getLocation] $distance $source_x $source_y]
+  $inst setLocation $left $bottom
+  return 1
+}
+
+# a port buffer that legalization put no nearer its pin than it stood goes back to its old site
+proc keep_port_buffer_moves {} {
+  set back 0
+  dict for {name entry} $::port_buffer_moves {
+    lassign $entry old_x old_y distance source_x source_y
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} continue
+    lassign [pin_location [get_pins -of_objects [get_cells $name] -filter "direction == input"]] x y
+    if {abs($x - $source_x) + abs($y - $source_y) >= $distance} {
+      $inst setLocation $old_x $old_y
+      $inst setPlacementStatus PLACED
+      incr back
+    }
+  }
+  puts "slew: [dict size $::port_buffer_moves] port buffers moved to their pins, $back of them back to their old sites"
+  set ::port_buffer_moves [dict create]
 }
 
 # the repeaters and moved delay cells take their legal sites at once, every other cell locked where it stands, so that
