@@ -55,7 +55,7 @@ signoff: finish views
 	$(MAKE) --no-print-directory signoff-a0 || failed=1; \
 	$(MAKE) --no-print-directory signoff-b0 || failed=1; \
 	$(MAKE) --no-print-directory bench check-flow equivalence scan-sim reset-sim targets targets-cases targets-b0 flat-timing \
-	  flat-timing-case top-ir top-ir-case handoff || failed=1; \
+	  flat-timing-case top-ir top-ir-case ir-path handoff || failed=1; \
 	exit $$failed
 
 signoff-a0: finish views

@@ -120,19 +120,18 @@ the own check, against the 3% that the two levels share.
 Sign-off 1.6d
 -------------
 
-With the sign-off command at version 1.6d, the check reads the ports' current differently. Run 109 (sign-off's
-slack, electrical and ir checks on A0's top, rebuilt from a clean checkout as run 107 and equal to run 101) reads
-1.60% on VDD at ``band[6].u_link.port_in_data[227]`` (361.557, 1.35) and 1.30% on VSS at
-``clkbuf_leaf_134_register_clock`` (355.968, 5.94), both at the die's east edge and against the top's 2%, and the
-check passes; the project's own spread check read 1.66% and 1.42% on the same grid (run 101). With the port's 0.79% and
-0.86% the two levels add to 2.39% (VDD) and 2.16% (VSS), within the 3% they share. The tool's rows for A0 and B0 and the
-share row left the pending list; ``make top-ir`` and ``make ir-path`` stay as the project's own checks.
+Sign-off's slack, electrical and ir checks alone on A0's top (run 109, and run 114 on run 111's rebuild) read 1.60% on
+VDD at ``band[6].u_link.port_in_data[227]`` (361.557, 1.35) and 1.30% on VSS at ``clkbuf_leaf_134_register_clock``
+(355.968, 5.94), both among the top's own cells at the die's east edge, and that check passed. The top's whole run
+on the same layout with the same version 1.6d (run 123) reads 5.47% and 4.83% at ``u_port_west`` again, as run 103
+did: run without its power check, the ir check's worst nodes lie away from the partitions, so that figure is not the
+top's drop. The tool's rows of A0 and B0 and the share row stand in the pending list again with run 123's figures,
+and ``make ir-path`` is part of ``make signoff`` again.
 
-================ ============================ ============================
-Figure           run 103 (earlier version)    run 109 (sign-off 1.6d)
-================ ============================ ============================
-top, VDD         5.47% at u_port_west's pin   1.60% at the east edge
-top, VSS         4.83% at u_port_west's pin   1.30% at the east edge
-top + port, VDD  6.26%                        2.39%
-verdict          OPEN on the tool's row       pass
-================ ============================ ============================
+================ ============================ ============================== ============================
+Figure           run 103 (whole run)          runs 109 and 114 (ir alone)    run 123 (whole run, 1.6d)
+================ ============================ ============================== ============================
+top, VDD         5.47% at u_port_west's pin   1.60% at the east edge         5.47% at u_port_west's pin
+top, VSS         4.83% at u_port_west's pin   1.30% at the east edge         4.83% at u_port_west's pin
+top + port, VDD  6.26%                        2.39%                          6.26%
+================ ============================ ============================== ============================
