@@ -47,20 +47,20 @@ mtr_crossbar,timed_endpoints,86848
 mtr_crossbar,wire_length_um,829138
 mtr_crossbar_b0,bench_cycles,10816
 mtr_crossbar_b0,bench_output_gbps,376.5
-mtr_crossbar_b0,cell_area_um2,15401.1
+mtr_crossbar_b0,cell_area_um2,15400.4
 mtr_crossbar_b0,core_area_um2,20905.2
 mtr_crossbar_b0,die_area_um2,21248.9
-mtr_crossbar_b0,eco_changed_pct,1.02388
-mtr_crossbar_b0,eco_moved_pct,0.407031
+mtr_crossbar_b0,eco_changed_pct,1.07589
+mtr_crossbar_b0,eco_moved_pct,0.443889
 mtr_crossbar_b0,excepted_endpoints,64
 mtr_crossbar_b0,exceptions,6
-mtr_crossbar_b0,hold_slack_ns,0.002541
+mtr_crossbar_b0,hold_slack_ns,0.002991
 mtr_crossbar_b0,period_ns,0.68
-mtr_crossbar_b0,power_mw,33.2647
-mtr_crossbar_b0,setup_slack_ns,0.019021
+mtr_crossbar_b0,power_mw,33.2948
+mtr_crossbar_b0,setup_slack_ns,0.020995
 mtr_crossbar_b0,synth_cells,58204
 mtr_crossbar_b0,timed_endpoints,86848
-mtr_crossbar_b0,wire_length_um,829457
+mtr_crossbar_b0,wire_length_um,829360
 mtr_port,bench_cycles,10816
 mtr_port,bench_output_gbps,376.5
 mtr_port,cell_area_um2,7824.11
@@ -77,17 +77,17 @@ mtr_port,timed_endpoints,34714
 mtr_port,wire_length_um,506799
 mtr_port_b0,bench_cycles,10816
 mtr_port_b0,bench_output_gbps,376.5
-mtr_port_b0,cell_area_um2,7844.03
+mtr_port_b0,cell_area_um2,7845
 mtr_port_b0,core_area_um2,14280.3
 mtr_port_b0,die_area_um2,14545.9
-mtr_port_b0,eco_changed_pct,0.766184
-mtr_port_b0,eco_moved_pct,0.764561
+mtr_port_b0,eco_changed_pct,0.829896
+mtr_port_b0,eco_moved_pct,0.709715
 mtr_port_b0,excepted_endpoints,32
 mtr_port_b0,exceptions,6
-mtr_port_b0,hold_slack_ns,0.001054
+mtr_port_b0,hold_slack_ns,0.001286
 mtr_port_b0,period_ns,0.68
-mtr_port_b0,power_mw,112.758
-mtr_port_b0,setup_slack_ns,-0.00013
+mtr_port_b0,power_mw,112.768
+mtr_port_b0,setup_slack_ns,0.011157
 mtr_port_b0,synth_cells,49275
 mtr_port_b0,timed_endpoints,34714
-mtr_port_b0,wire_length_um,508688
+mtr_port_b0,wire_length_um,507369
