@@ -2,225 +2,707 @@
 Dodger-MTR integration notes
 ============================
 
-Dodger-MTR is delivered as a hard block of about 412.6 x 412.6 um in ASAP7, one
+Dodger-MTR is delivered as a hard block of 362.880 x 362.880 um in ASAP7, one
 per quad. It has eight stream ports (four array links and the four local ports
 of its quad), an APB3 slave, the scan ports and one supply. It runs at 1.47 GHz
 (680 ps) at SS, 0.63 V, 100 C. Its ports and registers are specified in the
 interface specification, and its design in the specification.
 
+Two revisions are handed over. A0 is the routed layout of run 111, with the
+sign-off runs 112 (``mtr_port``), 120 (``mtr_crossbar``) and 123 (the top). B0 is
+a hold and transition ECO on A0's layouts, built as runs 117 to 119, with the
+sign-off runs 121, 122 and 124. B0 keeps A0's outline, pins, macros and clock trees, so a chip
+floorplan made for A0 takes B0 unchanged.
+
 Views
 =====
 
-Both revisions are handed over, A0 and B0. B0 is built from A0 by an ECO that
-keeps A0's outline, pins, macros and clock trees, so a chip floorplan made with
-A0's abstract takes B0 unchanged.
+``make handoff`` gathers every view of both revisions from their routed
+layouts into ``build/handoff/a0/`` and ``build/handoff/b0/``, with a manifest
+of each file's size and SHA-256, and fails when a view is missing, empty or
+names another level.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 56 28
+   :widths: 16 50 34
 
    * - View
-     - Contents
-     - In B0
+     - A0 (``make finish``)
+     - B0 (``make b0``)
    * - GDS
      - The die with the layouts of its five partition instances merged. The
        PDK has no layout of the SRAM macro, so the 32 macro outlines are empty
        in it.
-     - new
+     - The same, from the ECO's layouts.
    * - LEF
-     - Abstract of the die. Signal pins on M4 to M7 at the die boundary,
-       ``VDD`` and ``VSS`` pins on the M9 straps, and obstructions on M1 to M9
-       over the whole die.
-     - unchanged
+     - The die's abstract, and those of ``mtr_port`` and ``mtr_crossbar`` on
+       which the top was built.
+     - The same, from the ECO's layouts.
    * - Liberty
-     - Timing of the die at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
-       (0.77 V, 0 C), written from the functional constraints. Setup is signed
-       off at SS and hold at SS and FF.
-     - new
+     - The die, ``mtr_port`` and ``mtr_crossbar`` at SS (0.63 V, 100 C), TT
+       (0.7 V, 25 C) and FF (0.77 V, 0 C), from the functional constraints
+       without the driving cell, written one session a corner. The die's are
+       written with the partitions' views of the same corner.
+     - The same. The partitions' are written on sign-off's parasitics of their
+       last ECO round.
    * - Netlist
      - Verilog of the top and of ``mtr_port`` and ``mtr_crossbar``, as routed,
        with the scan chains stitched.
-     - new
+     - The same, after the ECO.
    * - SPEF
-     - One file per level, for flat timing with the partitions' files read
-       under their instance paths.
-     - new
+     - One file per level from the layout flow's extraction, for flat timing
+       with the partitions' files read under their instance paths.
+     - The same.
    * - SDC
      - Constraints by mode, ``func`` and ``shift``, for the top and for each
        partition.
-     - hold uncertainty 10 ps, maximum transition 80 ps
+     - A0's constraints of each mode, followed by ``constraints/b0.sdc``.
 
-A0 is constrained with 6 ps of hold uncertainty and 110 ps of maximum
-transition. Setup uncertainty is 20 ps in both revisions and modes.
+The pin positions below are those of the routed DEF, and the die's clock
+arrival and port budgets are given in this document. The die's Liberty counts
+paths through the partitions from their own views, so its arcs are as good as
+those views; sign-off times the top the same way.
 
-Outline and pins
-================
+Outline
+=======
+
+The partitions are placed as below, with their lower left and upper right
+corners in um from the die's lower left corner. The die's rows stand 0.54 um
+inside its edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 22 42
+
+   * - Outline
+     - Orientation
+     - Size (um)
+     - Place on the die (um)
+   * - die
+     -
+     - 362.880 x 362.880
+     - core 0.54 inside the die edge, 361.80 x 361.80
+   * - ``u_port_north``
+     - R0
+     - 150.066 x 96.930
+     - 25.344, 240.624 to 175.410, 337.554
+   * - ``u_port_east``
+     - MY
+     - 150.066 x 96.930
+     - 187.350, 240.624 to 337.416, 337.554
+   * - ``u_port_west``
+     - MX
+     - 150.066 x 96.930
+     - 25.344, 25.254 to 175.410, 122.184
+   * - ``u_port_south``
+     - R180
+     - 150.066 x 96.930
+     - 187.350, 25.254 to 337.416, 122.184
+   * - ``u_crossbar``
+     - R0
+     - 224.856 x 94.500
+     - 68.976, 134.160 to 293.832, 228.660
+
+The channels between partitions are 11.940 um between the port columns and
+11.964 um and 11.976 um above and below the crossbar. The edge band between the
+partitions and the die edge is 25.25 to 25.46 um wide.
 
 The block may be flipped but not turned, because ASAP7 cells have one
 direction. Edge names below refer to the unflipped block. The router routes
 signals on M1 to M7 and carries its power mesh on M8 and M9 over the whole die,
 so no chip signal crosses it.
 
-Each edge carries the array link and the local port of that side. Die pins use
-M5 and M7 on the north and south edges and M4 and M6 on the east and west
-edges, at a pitch of 0.055 um. Each edge has 1,084 stream pins in two groups,
-one within about 32 um of a die corner and one facing the port partition that
-serves it.
+Pins
+====
+
+Each edge carries the array link and the local port of that side, 1,084 stream
+pins in two groups. One group faces the port partition that serves it, each pin
+facing its partner pin on the partition. The other turns a corner of the edge
+band and lies within 37 um of a die corner. The APB port, both clocks and resets
+and the scan pins stand at the middle of the west edge. Positions along the
+north and south edges are measured from the west edge, and along the east and
+west edges from the south edge. The table is read from the routed DEF of run 111.
+B0's pins are A0's, which sign-off's frozen check confirms at every level (runs
+121, 122 and 124).
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 12 28 30 20
+   :widths: 8 26 18 20 28
 
    * - Edge
+     - Pins
+     - Along the edge (um)
      - Layers
-     - Near a die corner
-     - Facing the port partition
-     - Middle
+     - Pitch on one layer (um)
    * - north
-     - M5, M7
-     - ``local_north``, north-west corner
-     - ``array_north``, over the inner end of ``u_port_north``
-     -
+     - ``local_north`` data, 512
+     - 1.980 to 34.704
+     - ``in_*`` M7, ``out_*`` M5
+     - M7 0.128, M5 0.096 to 0.144
+   * - north
+     - ``local_north`` valid, last, stream, credit, 30
+     - 30.108 to 36.624
+     - ``in_*`` M7, ``out_*`` M5
+     - M7 0.128, M5 0.096 to 0.144
+   * - north
+     - ``array_north`` data, 512
+     - 114.768 to 167.244
+     - ``in_*`` M5, ``out_*`` M7
+     - M5 0.096 to 0.240, M7 0.128 to 0.256
+   * - north
+     - ``array_north`` valid, last, stream, credit, 30
+     - 170.412 to 173.392
+     - M5 21, M7 9
+     - as the data
    * - east
-     - M4, M6
-     - ``array_east``, north-east corner
-     - ``local_east``, beside the lower end of ``u_port_east``
-     -
+     - ``local_east`` data, 512
+     - 242.700 to 291.756
+     - M4
+     - 0.096
+   * - east
+     - ``local_east`` valid, last, stream, credit, 30
+     - 291.852 to 294.636
+     - M4
+     - 0.096
+   * - east
+     - ``array_east`` data, 512
+     - 331.216 to 362.832
+     - ``in_*`` M4, ``out_*`` M6
+     - M4 0.096 to 0.144, M6 0.064 to 0.128
+   * - east
+     - ``array_east`` valid, last, stream, credit, 30
+     - 359.340 to 361.744
+     - M4 15, M6 15
+     - as the data
    * - south
-     - M5, M7
-     - ``local_south``, south-east corner
-     - ``array_south``, under the inner end of ``u_port_south``
-     -
+     - ``array_south`` valid, last, stream, credit, 30
+     - 189.372 to 192.348
+     - M5 21, M7 9
+     - as the data
+   * - south
+     - ``array_south`` data, 512
+     - 195.516 to 248.016
+     - ``in_*`` M5, ``out_*`` M7
+     - M5 0.096 to 0.240, M7 0.128 to 0.256
+   * - south
+     - ``local_south`` valid, last, stream, credit, 30
+     - 331.216 to 333.008
+     - ``in_*`` M7, ``out_*`` M5
+     - as the data
+   * - south
+     - ``local_south`` data, 512
+     - 332.892 to 362.832
+     - ``in_*`` M7, ``out_*`` M5
+     - M7 0.064 to 0.128, M5 0.096 to 0.144
    * - west
-     - M4, M6
-     - ``array_west``, south-west corner
-     - ``local_west``, beside the upper end of ``u_port_west``
-     - APB port, both clocks and resets, ``scan_en``, ``scan_mode``,
-       ``scan_in`` and ``scan_out``
+     - ``array_west`` valid, last, stream, credit, 30
+     - 1.980 to 3.856
+     - M4 15, M6 15
+     - as the data
+   * - west
+     - ``array_west`` data, 512
+     - 3.660 to 36.624
+     - ``in_*`` M4, ``out_*`` M6
+     - M4 0.096 to 0.144, M6 0.128
+   * - west
+     - ``local_west`` valid, last, stream, credit, 30
+     - 68.172 to 70.956
+     - M4
+     - 0.096
+   * - west
+     - ``local_west`` data, 512
+     - 71.052 to 120.108
+     - M4
+     - 0.096
+   * - west
+     - ``scan_in``, 104, and ``scan_out``, 104
+     - 173.292 to 186.512
+     - ``scan_in`` M6, ``scan_out`` M4
+     - M6 0.128, M4 0.096 to 0.144
+   * - west
+     - APB port, 85
+     - 185.052 to 192.272
+     - M4 43, M6 42
+     - M6 0.128, M4 0.096 to 0.144
 
-The exact positions are those of the LEF. They follow the synthesized netlist
-until RTL freeze, when the outline and pins are fixed.
-
-Clocks and resets
-=================
+The corner groups of the north-east and south-east corners run to 0.048 um from
+the die corner, where their M6 and M7 pins close up to one track (0.064 um).
+The clock, reset and test pins stand singly among the scan and APB pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
 
    * - Pin
-     - Supply and timing
-   * - ``core_clk``
-     - 1.47 GHz (680 ps) in functional mode, 100 MHz in shift mode. Jitter must
-       fit in the 20 ps of setup uncertainty. The Liberty view gives the
-       insertion delay from the pin to the edge registers, which the chip
-       balances against the neighbours' registers.
-   * - ``apb_pclk``
-     - 100 MHz, asynchronous to ``core_clk``. It must never be faster than
-       ``core_clk``, because the APB slave relies on that after its own reset.
+     - West edge (um)
+     - Layer
+   * - ``scan_mode``
+     - 184.716
+     - M4
    * - ``core_rst_n``
-     - Active low, asserted and released asynchronously. Held low for at least
-       16 ``core_clk`` cycles with the clock running. The core domain is ready
-       on the 3rd to 16th rising edge after the release.
+     - 184.812
+     - M4
+   * - ``apb_pclk``
+     - 184.908
+     - M4
+   * - ``scan_en``
+     - 186.640
+     - M6
+   * - ``core_clk``
+     - 186.768
+     - M6
    * - ``apb_presetn``
-     - Active low, asserted and released asynchronously. Held low for at least
-       4 ``apb_pclk`` cycles.
+     - 186.896
+     - M6
 
-Either reset can be asserted alone at any time, and the other domain keeps
-working. The windows at the pins are given in the interface specification,
-section Resets. Both reset pins are held high in shift mode.
+Pin shapes are 0.084 x 0.024 um on M4, 0.024 x 0.084 um on M5, 0.070 x 0.032
+um on M6 and 0.032 x 0.070 um on M7, at the die edge.
+
+Power
+=====
+
+The router has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal. Its grid
+ends in an M8 and M9 mesh over the whole die, with straps 1.6 um wide and one
+pair every 10.8 um. The M9 straps run north to south, ``VSS`` centred at 5.94 +
+10.8k um and ``VDD`` 3.6 um to its east, 33 straps of each. Inside, the mesh
+feeds M7 straps over the whole die and the partitions' M6 supply pins. The
+chip's bumps land on the M9 straps, every third strap of a rail, at a pitch of
+32.4 um in both directions. Sign-off takes these bumps as the power sources,
+each fed at three points 6 um apart along its strap under a 12 um pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bump columns, x (um)
+     - Bump rows, y (um)
+     - Bumps
+     - Points at sign-off
+   * - ``VDD``
+     - 9.54 to 333.54, 11 columns
+     - 16.2 to 340.2, 11 rows
+     - 121
+     - 363
+   * - ``VSS``
+     - 27.54 to 351.54, 11 columns
+     - 32.4 to 356.4, 11 rows
+     - 121
+     - 363
+
+The router keeps its own static IR drop within 3% of the supply from the bumps
+to the cells, 2% in the top and 1% in each partition. The drop in the chip up to
+the bumps is not part of it. Power is sign-off's, with the workload simulation's
+activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - IR drop, ``VDD``
+     - IR drop, ``VSS``
+     - Share
+     - Source
+   * - ``mtr_port``, each copy
+     - 112.7 mW
+     - 0.79%
+     - 0.86%
+     - 1%
+     - run 112
+   * - ``mtr_crossbar``
+     - 33.2 mW
+     - 0.39%
+     - 0.37%
+     - 1%
+     - run 120
+   * - top, at sign-off
+     - 514.7 mW for the die
+     - 5.47% (open, the tool's row)
+     - 4.83%
+     - 2%
+     - runs 103 (power) and 123
+   * - top, partitions spread over their pins
+     -
+     - 1.66%
+     - 1.42%
+     - 2%
+     - ``make top-ir`` on run 111
+
+Clocks
+======
+
+Both clocks enter at the middle of the west edge. The top splits ``core_clk``
+at its pin into two trees, one to the five partition clock pins near the die
+centre and one to the top's own registers, which is delayed at its root to
+match the partitions' register latency. ``apb_pclk`` has a small tree in the
+west region. Shift mode uses the same pins and trees. B0 keeps A0's trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+     - Arrival at SS
+     - At TT
+     - At FF
+   * - ``core_clk``
+     - 680 ps
+     - 10 ns
+     - 420.6 ps
+     - 323.0 ps
+     - 267.3 ps
+   * - ``apb_pclk``
+     - 10 ns, asynchronous
+     - 10 ns
+     - 75.0 ps
+     - 55.0 ps
+     - 44.0 ps
+
+The arrivals are sign-off's, midway between early and late, at the register that
+it takes as the reference of each corner, the one nearest the mean arrival at
+the top's registers (run 114, A0). The port budgets count from that register's
+clock. B0's reference registers are others, with arrivals within 0.1 ps of A0's:
+420.5 ps at SS, 322.9 ps at TT and 267.2 ps at FF (sign-off's timing checks on
+the last round of run 119). The layout flow's figures for ``core_clk`` on its
+own extraction, without derates, are below (run 111, ``make targets``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - SS
+     - FF
+   * - The top's own, 4,943
+     - 421.0 to 435.8 ps, mean 428.3 ps
+     - 263.5 to 274.9 ps, mean 270.5 ps
+   * - ``mtr_port`` copies, at the clock pin
+     - 207.4 to 208.7 ps
+     - 131.9 to 140.4 ps
+   * - ``mtr_port``, mean from the clock pin
+     - 217.0 ps
+     - 126.9 ps
+   * - ``mtr_crossbar``, at the clock pin
+     - 168.2 ps
+     - 109.8 ps
+   * - ``mtr_crossbar``, mean from the clock pin
+     - 278.1 ps
+     - 165.6 ps
+
+Each partition's registers lie within 18.1 ps of the top's mean at SS and 11.6
+ps at FF. ``apb_pclk`` must never be faster than ``core_clk``, because the APB
+slave relies on that after its own reset. Jitter of ``core_clk`` must fit in
+the 20 ps of setup uncertainty.
+
+Resets
+======
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer in their own domain. The release is timed to one core
+period (680 ps) from the pin to the synchronizer. Either reset can be asserted
+alone at any time, and the other domain keeps working. The windows at the pins
+are given in the interface specification, section Resets. A power-up runs as
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 94
+
+   * - Step
+     - Action
+   * - 1
+     - Start ``core_clk`` and ``apb_pclk`` with ``core_rst_n`` and
+       ``apb_presetn`` low, and ``scan_en`` and ``scan_mode`` at 0.
+   * - 2
+     - Hold ``core_rst_n`` low for at least 16 ``core_clk`` cycles and
+       ``apb_presetn`` for at least 4 ``apb_pclk`` cycles.
+   * - 3
+     - Release both, in either order.
+   * - 4
+     - The APB slave leaves reset on the second or third rising edge of
+       ``apb_pclk`` after ``apb_presetn`` rises. The core domain is ready on the
+       3rd to 16th rising edge of ``core_clk`` after ``core_rst_n`` rises.
+   * - 5
+     - Software waits until an APB access succeeds. An access that starts six
+       or more ``apb_pclk`` cycles after ``core_rst_n`` rises is served.
+
+The testbench releases ``apb_presetn`` first, and the four-state reset
+simulation of the top (``make reset-sim``) releases ``core_rst_n`` first, after
+32 core and 8 APB cycles. In that simulation all 130 valid, last and credit
+outputs, ``apb_pready``, ``apb_pslverr`` and ``scan_out`` bits are known from
+the first cycle after each release. Both reset pins are held high in shift mode,
+where ``scan_mode`` takes the resets straight from the pins.
 
 Port budgets
 ============
 
 Every die port is registered next to its pin, and the budgets below count from
-the mean arrival of the port's clock at those registers. An input delay is the
-neighbour's share from that arrival to the pin, and an output delay the share
-from the pin to the neighbour's capture, setup included. Skew between the
-router's clock and the neighbour's comes out of the neighbour's share. Minimum
-delays are 0, so the router meets hold for an input that changes at the mean
-arrival, and a neighbour must meet hold for an output that changes one clock to
-output after it.
+the mean arrival of the port's clock at the top's registers (above). An input
+delay is the neighbour's share from that arrival to the pin, and an output delay
+the share from the pin to the neighbour's capture, setup included. Skew between
+the router's clock and the neighbour's comes out of the neighbour's share.
+Minimum delays are 0, so the router meets hold for an input that changes at the
+mean arrival, and a neighbour must meet hold for an output that changes one
+clock to output after it. The last column is what remains inside the router
+after the 20 ps of setup uncertainty.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
+     - Mode
      - Input delay
      - Output delay
      - Left inside the router
    * - ``array_*``
      - ``core_clk``
+     - both
      - 270 ps
      - 270 ps
      - 390 ps
    * - ``local_*``
      - ``core_clk``
+     - both
      - 440 ps
      - 440 ps
      - 220 ps
    * - ``apb_*``
      - ``apb_pclk``
+     - both
      - 5 ns
      - 5 ns
      - about 5 ns
+   * - ``scan_in[102:0]``, ``scan_out[102:0]``, ``scan_en``, ``scan_mode``
+     - ``core_clk``
+     - shift
+     - 100 ps
+     - 100 ps
+     - 9.88 ns
+   * - ``scan_in[103]``, ``scan_out[103]``
+     - ``apb_pclk``
+     - shift
+     - 100 ps
+     - 100 ps
+     - 9.88 ns
    * - ``scan_*``
-     - both, shift mode
-     - 100 ps
-     - 100 ps
-     - 9.9 ns
+     - as in shift
+     - func
+     - 20 ps
+     - 20 ps
+     - hold only
+   * - ``core_rst_n``, ``apb_presetn``
+     - none
+     - both
+     - 680 ps to the synchronizer
+     -
+     - no hold check
 
-The local budget fits the tile's stream engine, which launches late and uses a
-credit in the cycle in which it arrives.
-
-Power
-=====
-
-The router has one supply, ``VDD`` and ``VSS``, at 0.63 V at SS. Its pins are
-the M9 straps, 1.6 um wide, one pair every 21.6 um, and the chip's bumps land
-on them. Inside, the M9 and M8 mesh feeds M7 straps over the whole die and the
-partitions' M6 pins. The router keeps its own static IR drop within 3% of the
-supply from the bumps to the cells, 2% in the top and 1% in each partition. The
-drop in the chip up to the bumps is not part of it. The IR analysis counts 3 mW
-for each of the 32 SRAMs and takes cell power from the workload simulation.
+In functional mode ``scan_en`` and ``scan_mode`` are held at 0 and only the hold
+of the scan ports is checked. Every input is driven by a ``BUFx4_ASAP7_75t_R``
+and every output drives 10 fF. The constraints derate cell and net delays by 5%
+early and late. The local budget fits the tile's stream engine, which launches
+late and uses a credit in the cycle in which it arrives.
 
 Scan
 ====
 
-The router has 104 scan chains, with ``scan_in[i]`` feeding chain i and
-``scan_out[i]`` ending it. The chain lengths below come from the trial netlists.
+The router has 104 scan chains and 56,711 scan flops, with ``scan_in[i]``
+feeding chain i and ``scan_out[i]`` ending it. Chains stay within one level,
+one clock and one edge of the clock. Each flop feeds the next from its inverted
+output, so a chain with an odd number of flops delivers its input inverted. The
+12 synchronizer flops of the top are in no chain, and the SRAM macros have no
+test logic of their own. The table gives the chains of the routed netlists of
+run 111, as ``make scan-sim`` traced and shifted them.
 
 .. list-table::
    :header-rows: 1
 
    * - Bits
      - Level
+     - Clock
      - Chains
-     - Longest chain
-   * - 0 to 63
-     - ``mtr_port``, 16 per edge (north 0 to 15, east 16 to 31, south 32 to 47,
-       west 48 to 63)
-     - 64
-     - 764
-   * - 64 to 95
+     - Flops per chain
+     - Inverted
+   * - 16e to 16e+12 (north e = 0, east 1, south 2, west 3)
+     - ``mtr_port``
+     - ``core_clk`` rising
+     - 13 per copy
+     - 511
+     - yes
+   * - 16e+13
+     - ``mtr_port``
+     - ``core_clk`` rising
+     - 1 per copy
+     - 508
+     - no
+   * - 16e+14, 16e+15
+     - ``mtr_port`` (SRAM input registers)
+     - ``core_clk`` falling
+     - 2 per copy
+     - 320
+     - no
+   * - 64 to 94
      - ``mtr_crossbar``
-     - 32
-     - 634
-   * - 96 to 103
-     - top, one chain on ``apb_pclk``
-     - 8
-     - 700
+     - ``core_clk`` rising
+     - 31
+     - 642
+     - no
+   * - 95
+     - ``mtr_crossbar``
+     - ``core_clk`` rising
+     - 1
+     - 619
+     - yes
+   * - 96 to 101
+     - top
+     - ``core_clk`` rising
+     - 6
+     - 706
+     - no
+   * - 102
+     - top
+     - ``core_clk`` rising
+     - 1
+     - 703
+     - yes
+   * - 103
+     - top
+     - ``apb_pclk`` rising
+     - 1
+     - 87
+     - yes
 
 Shift runs with both clocks at 100 MHz, ``scan_en`` at 1, ``scan_mode`` at 1 and
-both reset pins high. ``scan_en`` holds every clock gate open, and ``scan_mode``
-takes the resets straight from their pins. A load takes as many shift cycles as
-the longest chain. Each port partition has one chain of falling-edge flops (the
-SRAM input registers), which shifts on the falling edge of ``core_clk``. Each
-flop feeds the next from its inverted output, so a chain inverts at every flop.
-The 12 synchronizer flops are in no chain, and the SRAM macros have no test
-logic of their own. In functional mode ``scan_en`` and ``scan_mode`` are held
-at 0.
+both reset pins high. ``scan_en`` holds every clock gate open, and
+``scan_mode`` takes the resets straight from their pins. The longest chain has
+706 flops, so a load takes 706 shift cycles, 7.06 us at 100 MHz. The
+falling-edge chains of the port partitions shift on the falling edge of
+``core_clk``. In
+``make scan-sim`` every chain shifted 962 cycles with its traced and simulated
+lengths equal to the stitched ones. In functional mode ``scan_en`` and
+``scan_mode`` are held at 0. The ECO does not stitch the chains again, and
+B0's netlists have not been shifted in simulation.
+
+Revisions
+=========
+
+B0 is built by ``make b0`` from A0's routed layouts in three rounds a level,
+each on the parasitics that sign-off extracted from the layout it starts from.
+It changes cells only, within the budget of the specification, section ECO
+plan. The figures are sign-off's, from the runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - A0
+     - B0
+   * - Hold uncertainty at SS and FF
+     - 6 ps
+     - 10 ps
+   * - Maximum transition
+     - 110 ps
+     - 80 ps
+   * - Setup uncertainty
+     - 20 ps
+     - 20 ps
+   * - Outline, pins, macros, clock trees
+     - run 111
+     - A0's, unchanged (frozen check, runs 121, 122 and 124)
+   * - Logic
+     - equivalent to the RTL
+     - equivalent to the RTL
+   * - Cells added and resized, share of the level's instances
+     -
+     - port 104 and 407 (0.83%), crossbar 108 and 830 (1.08%), top 0 and at most 205 (0.53%, the flow's counts of its three rounds), against a
+       limit of 4%
+   * - Existing cells moved
+     -
+     - port 437 (0.71%), crossbar 387 (0.44%), top at most 117 (0.30%, the flow's counts), against a limit of 2%
+   * - Placed cells
+     - port 61,470, crossbar 87,076, top 29,578
+     - port 61,574, crossbar 87,184, top 29,578
+   * - Worst setup at SS
+     - port +14.8 ps, crossbar +20.1 ps, top +2.8 ps
+     - port +11.2 ps, crossbar +21.0 ps, top +1.2 ps
+   * - Worst hold at FF
+     - port +1.4 ps, crossbar +2.3 ps, top +2.5 ps
+     - port +1.3 ps, crossbar +3.0 ps, top +0.8 ps
+   * - Worst transition
+     - port 96.2 ps, crossbar 96.9 ps, top 94.0 ps
+     - port 79.1 ps, crossbar 76.1 ps, top 77.0 ps
+   * - Sign-off verdict
+     - port PASS (run 112), crossbar PASS (run 120), top not signed off: run
+       123 stopped on memory after 25 checks, run 103 OPEN on IR drop
+     - port PASS (run 121), crossbar PASS (run 122), top not signed off:
+       run 124's power and IR checks stopped with an error, drc, mutants
+       and levels unfinished
+
+The A0 figures are from runs 112, 120 and 114 (the top's slack) and 103 (the
+top's transition), the B0 figures from runs 121, 122 and 124. Hold uncertainty and transition are the only constraint changes,
+and both come from ``constraints/b0.sdc``, read after each mode's own
+constraints.
+
+Open items
+==========
+
+The pending list of sign-off holds three rows, all on the top's static IR
+drop; no other check is open at any level of either revision. Neither top has
+a complete whole sign-off run on this build: A0's (run 123) stopped on the
+machine's memory before drc, mutants and levels, and run 103 on the same layout
+is SIGNOFF OPEN on IR drop alone; B0's (run 124) could not read the crossbar's
+B0 power, whose run had not ended, so its power and IR checks stopped with an
+error. Both partitions of both revisions are SIGNOFF PASS. Pin names are the
+die's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 36 22 12
+
+   * - Item
+     - Rev.
+     - Figure
+     - Cause
+     - Source
+   * - Top IR drop at sign-off
+     - both
+     - 5.47% on ``VDD`` and 4.83% on ``VSS`` at ``u_port_west``, against
+       the top's 2%; 6.26% with the port's 0.79%, against 3%
+     - The analysis draws each port's 112.7 mW at the middle of each of its
+       18 M6 supply straps, one column across the port: 4.07 of the 5.47
+       points lie in the port's own M6 pin. The project's check with the
+       current drawn along the pins reads 1.66% and 1.42%, and 2.45% and
+       2.28% with the port.
+     - run 123, ``make top-ir``, ``make ir-path``
+   * - Hold buffers of the top's own cells
+     - A0
+     - 11.57% of the top's own cell area; 2.01% over the chip, against
+       under 7%
+     - Each die input needs about 40 ps of hold delay at FF against the
+       derated insertion delay, and the top's own cells are mostly edge
+       registers. The requirement counts the design's cell area, all
+       levels together.
+     - run 111, ``make targets``
+   * - Hold buffers of the top's own cells
+     - B0
+     - 11.58% of the top's own cell area; 2.05% over the chip
+     - As in A0.
+     - runs 117 to 119, ``make targets-b0``
+   * - Narrowest die-input windows
+     - B0
+     - setup +1.2 ps and hold +0.8 ps at the die inputs, the top's
+       worst ends
+     - B0's 4 ps of extra hold uncertainty narrows the window between the
+       input delay at SS and hold at FF, and the capture registers' clocks
+       are frozen.
+     - run 124
+   * - SRAM timing
+     - both
+     - every path through an SRAM
+     - The PDK gives the macro a typical view only, derated by 10% for SS
+       and FF (section Estimates).
+     - specification
 
 Software
 ========
@@ -245,9 +727,7 @@ Estimates
 =========
 
 The PDK gives the SRAM macro a typical timing view only. The SS and FF views of
-the router, its sign-off and every timing report use that view derated by 10%
-(240 ps clock to data, 55 ps setup and hold). Every figure on a path through an
-SRAM, the read data path of the port partitions and the hold at the SRAM inputs
-in particular, is therefore an estimate in both revisions. The outline and pin
-positions rest on trial netlists until RTL freeze, and the IR drop on 3 mW per
-SRAM.
+the partitions, their sign-off and every timing report use that view derated by
+10% (240 ps clock to data, 55 ps setup and hold). Every figure on a path through
+an SRAM, the read data path of the port partitions and the hold at the SRAM
+inputs in particular, is therefore an estimate in both revisions.

@@ -123,13 +123,19 @@ compares with later runs.
    "106","mtr_crossbar","whole B0 sign-off on run 104","","","","","","","","every check that had finished passed (drc and gatesim among them) when the machine was replaced; the verdict and the build folder were lost with it, and no figure of this run is used"
    "107","mtr_port, mtr_crossbar, dodger_mtr","A0 from a clean checkout at commit 171b521: make finish and the partitions' views, three levels side by side at four threads, in 17 minutes","+7.1; +15.4; +3.5","0; 0; 0","+2.4; +2.1; +5.4","","0; 0; 0","7,824; 15,374; 3,879 own","71.1%; 73.8%; 63.8%","61,470, 87,076 and 29,578 cells and every stage figure as in runs 86 and 101: the flow repeats exactly at its pinned thread count"
    "108","mtr_port","whole sign-off on run 107","+14.8","","+1.4","","","7,824","71.1%","SIGNOFF PASS: 28 checks pass, as run 87; IR 0.79% and 0.86%, mutants 27 of 30 and 19 of 20, power 112.7 mW"
-   "109","dodger_mtr","sign-off's slack, electrical and ir checks on run 107","+2.8","","+2.5","","","","","IR 1.60% (VDD) and 1.30% (VSS), both at the die's east edge, against 2%: passes with sign-off 1.6d, which run 103's 5.47% had failed on the tool's row; the tool's and the share rows left the pending list (record top_ir_split.rst). Sign-off's reference registers for the die inputs differ by corner (band[4].u_link.port_in_data[38] at SS, band[1].u_link.pin_out_data[213] at FF) from the flow's one (u_cfg.cfg_wdata[91]), whose late clock at SS comes 0.75 ps earlier and early clock at FF 0.37 ps later; the top's ECO now measures that difference each round"
+   "109","dodger_mtr","sign-off's slack, electrical and ir checks on run 107","+2.8","","+2.5","","","","","IR 1.60% (VDD) and 1.30% (VSS), both at the die's east edge, against 2%: passes with sign-off 1.6d, which run 103's 5.47% had failed on the tool's row; the tool's and the share rows left the pending list (record top_ir_split.rst). Sign-off's reference registers for the die inputs differ by corner (band[4].u_link.port_in_data[38] at SS, band[1].u_link.pin_out_data[213] at FF) from the flow's one (u_cfg.cfg_wdata[91]), whose late clock at SS comes 0.75 ps earlier and early clock at FF 0.37 ps later; the top's ECO now measures that difference each round; the whole run 123 showed that this figure leaves out the partitions' current, and the rows stand again"
    "110","mtr_port, mtr_crossbar","B0 trial of the partitions: repeaters behind input pins at 10 ps of slack, placement blockages counted as taken","","","","","","","","port: xbar_local_out_data[120] took its repeater, but the first round's setup repair grew _064759_ to INVx13 and the legalizer carried it 20 um away; 17 pins over 80 ps after the second round (107 ps), which the third could not mend; stopped, and run 104's rules restored (record b0_transition.rst)"
    "111","mtr_port, mtr_crossbar, dodger_mtr","A0 from a clean checkout at commit 9ebf2d1: make finish and the partitions' views, three levels side by side at four threads, in 16 minutes","+7.1; +15.4; +3.5","0; 0; 0","+2.4; +2.1; +5.4","","0; 0; 0","7,824; 15,374; 3,879 own","71.1%; 73.8%; 63.8%","every figure as in runs 86, 101 and 107: the flow repeats exactly at its pinned thread count; the layouts of every later run here"
    "112","mtr_port","whole sign-off on run 111","+14.8","","+1.4","","","7,824","71.1%","SIGNOFF PASS: 28 checks pass, as runs 87 and 108; IR 0.79% and 0.86%, mutants 27 of 30 and 19 of 20, power 112.7 mW"
    "113","mtr_crossbar","whole sign-off on run 111","+20.1","","+2.3","","","15,374","73.8%","SIGNOFF FAIL: 22 checks pass, drc, lvs, gatesim and mutants among them; the constraint audit of func at SS passed the tool's hour with the cores busy, which failed clocks, sdc, constrained and exceptions and left record without their figures; the crossbar's configurations now give the tool three times its time-outs"
-   "114","dodger_mtr","sign-off's slack, electrical and ir checks on run 111","+2.8","","+2.5","","","","","as run 109: IR 1.60% (VDD) and 1.30% (VSS) against 2%; the parasitics and reference registers from which the top's ECO starts"
+   "114","dodger_mtr","sign-off's slack, electrical and ir checks on run 111","+2.8","","+2.5","","","","","as run 109: IR 1.60% (VDD) and 1.30% (VSS), a figure of the ir check run without the power check and not the top's drop (run 123); the parasitics and reference registers from which the top's ECO starts"
    "115","mtr_port, mtr_crossbar","B0 by make b0 at commit 9ebf2d1 on runs 111 to 114, with run 104's rules; sign-off's slack and electrical checks on each round","+11.6; +19.9","","+1.3; +2.5","","","","","the partitions repeat run 104: the port's rounds leave 11, 11 and 1 pins over 80 ps (80.54 ps at load_slew14694/A), the crossbar's 10, 0 and 0; traced again, that load is a BUFx3 13.1 um from its input pin on 17.7 um of wire, under the halfway repeater's 15 um reach (record b0_transition.rst)"
    "116","mtr_port","whole B0 sign-off on run 115","+11.6","","+1.3","","","","","SIGNOFF FAIL: 28 checks pass, electrical open on its one listed pin, and record fails because runs/signoff.csv still held run 98's ECO counts (eco_changed_pct 0.77, eco_moved_pct 0.76 against 0.81 and 0.65): B0's whole runs now write their figures with --record"
    "117","mtr_port","B0's three rounds with the port buffers moved to their pins, on runs 111 and 112","+11.2","","+1.3","","","","","11 port buffers moved in the first round, load_slew14694 among them (now beside its pin as a BUFx24 on 2.3 um of wire); rounds leave 40, 5 and 0 pins over 80 ps at sign-off, and setup -18.7, +11.2 and +11.2 ps; the pending row goes (record b0_transition.rst)"
    "118","mtr_crossbar","B0's three rounds with the same scripts, on runs 111 and 113","+21.0","","+3.0","","","","","35 port buffers moved in the first round; rounds leave 22, 1 and 0 pins over 80 ps at sign-off (rebuffer512/A 94.6 ps after the first); the crossbar's B0 layout"
+   "119","dodger_mtr","B0's three rounds on the partitions' B0 views of runs 117 and 118, on runs 111 and 114; sign-off's slack and electrical checks on each round","+1.2","","+0.8","","","","","setup -0.24 ps (1 end), +0.75 and +1.17 ps and hold +0.79 ps after the three rounds, with the window floors raised by the flow's reference-register gap (1.51 ps at SS); no transition fault; the pending row goes (record b0_windows.rst)"
+   "120","mtr_crossbar","whole sign-off on run 111, at three times the tool's time-outs","+20.1","","+2.3","","","15,374","73.8%","SIGNOFF PASS: 27 checks pass; the constraint audit of func at SS took 59 minutes; IR 0.39% and 0.37%, mutants 26 of 30 and 15 of 20, power 33.2 mW"
+   "121","mtr_port","whole B0 sign-off on run 117, with --record","+11.2","","+1.3","","","7,845","","SIGNOFF PASS: 29 checks pass; 104 cells added and 407 resized (0.83%), 437 moved (0.71%), every frozen item unchanged, IR 0.79% and 0.87%, worst transition 79.1 ps, power 112.8 mW"
+   "122","mtr_crossbar","whole B0 sign-off on run 118, with --record","+21.0","","+3.0","","","15,400","","SIGNOFF PASS: 28 checks pass; 108 cells added and 830 resized (1.08%), 387 moved (0.44%), every frozen item unchanged, IR 0.40% and 0.41%, worst transition 76.1 ps, mutants 26 of 30 and 15 of 20, power 33.3 mW"
+   "123","dodger_mtr","whole sign-off on run 111","","","","","","","","stopped by the machine's memory limit (the sign-off process at 14 GB beside B0's top run) after 25 checks: 24 pass, slack, lvs, equivalence, gatesim and routing among them, and ir fails at 5.47% (VDD) and 4.83% (VSS) at u_port_west, as in run 103, whose rows were not listed at its start; drc, mutants, levels and the record were not reached"
+   "124","dodger_mtr","whole B0 sign-off on run 119, with --record","+1.2","","+0.8","","","","","not ended: 26 checks finished, 24 pass (slack, electrical, frozen, equivalence, lvs, gatesim, routing among them); power and ir stopped with an error, since they read the crossbar's B0 power from run 122's report, which that run, still going, had not written; drc, mutants, levels and the record had not ended when these figures were written"
