@@ -615,11 +615,11 @@ plan. The figures are sign-off's, from the runs named.
      - equivalent to the RTL
    * - Cells added and resized, share of the level's instances
      -
-     - port 104 and 407 (0.83%), crossbar 108 and 830 (1.08%), top 0 and at most 205 (0.53%, the flow's counts of its three rounds), against a
+     - port 104 and 407 (0.83%), crossbar 108 and 830 (1.08%), top 0 and 196 (0.66%), against a
        limit of 4%
    * - Existing cells moved
      -
-     - port 437 (0.71%), crossbar 387 (0.44%), top at most 117 (0.30%, the flow's counts), against a limit of 2%
+     - port 437 (0.71%), crossbar 387 (0.44%), top 117 (0.40%), against a limit of 2%
    * - Placed cells
      - port 61,470, crossbar 87,076, top 29,578
      - port 61,574, crossbar 87,184, top 29,578
@@ -636,8 +636,8 @@ plan. The figures are sign-off's, from the runs named.
      - port PASS (run 112), crossbar PASS (run 120), top not signed off: run
        123 stopped on memory after 25 checks, run 103 OPEN on IR drop
      - port PASS (run 121), crossbar PASS (run 122), top not signed off:
-       run 124's power and IR checks stopped with an error, drc, mutants
-       and levels unfinished
+       run 124 FAIL, its power, IR and levels checks stopped with an
+       error on the crossbar's missing report, 27 checks passed
 
 The A0 figures are from runs 112, 120 and 114 (the top's slack) and 103 (the
 top's transition), the B0 figures from runs 121, 122 and 124. Hold uncertainty and transition are the only constraint changes,
@@ -652,8 +652,8 @@ drop; no other check is open at any level of either revision. Neither top has
 a complete whole sign-off run on this build: A0's (run 123) stopped on the
 machine's memory before drc, mutants and levels, and run 103 on the same layout
 is SIGNOFF OPEN on IR drop alone; B0's (run 124) could not read the crossbar's
-B0 power, whose run had not ended, so its power and IR checks stopped with an
-error. Both partitions of both revisions are SIGNOFF PASS. Pin names are the
+B0 report, whose run had not ended, so its power, IR and levels checks stopped
+with an error (SIGNOFF FAIL, 27 checks passed). Both partitions of both revisions are SIGNOFF PASS. Pin names are the
 die's.
 
 .. list-table::

@@ -138,4 +138,4 @@ compares with later runs.
    "121","mtr_port","whole B0 sign-off on run 117, with --record","+11.2","","+1.3","","","7,845","","SIGNOFF PASS: 29 checks pass; 104 cells added and 407 resized (0.83%), 437 moved (0.71%), every frozen item unchanged, IR 0.79% and 0.87%, worst transition 79.1 ps, power 112.8 mW"
    "122","mtr_crossbar","whole B0 sign-off on run 118, with --record","+21.0","","+3.0","","","15,400","","SIGNOFF PASS: 28 checks pass; 108 cells added and 830 resized (1.08%), 387 moved (0.44%), every frozen item unchanged, IR 0.40% and 0.41%, worst transition 76.1 ps, mutants 26 of 30 and 15 of 20, power 33.3 mW"
    "123","dodger_mtr","whole sign-off on run 111","","","","","","","","stopped by the machine's memory limit (the sign-off process at 14 GB beside B0's top run) after 25 checks: 24 pass, slack, lvs, equivalence, gatesim and routing among them, and ir fails at 5.47% (VDD) and 4.83% (VSS) at u_port_west, as in run 103, whose rows were not listed at its start; drc, mutants, levels and the record were not reached"
-   "124","dodger_mtr","whole B0 sign-off on run 119, with --record","+1.2","","+0.8","","","","","not ended: 26 checks finished, 24 pass (slack, electrical, frozen, equivalence, lvs, gatesim, routing among them); power and ir stopped with an error, since they read the crossbar's B0 power from run 122's report, which that run, still going, had not written; drc, mutants, levels and the record had not ended when these figures were written"
+   "124","dodger_mtr","whole B0 sign-off on run 119, with --record","+1.2","","+0.8","","","3,880 own","","SIGNOFF FAIL: 27 checks pass, frozen, equivalence, lvs, drc, mutants, gatesim and routing among them; power, ir and levels stopped with an error, since each read the crossbar's B0 report, which run 122 had not yet written when this run started; 0 cells added and 196 resized (0.66%), 117 moved (0.40%), worst transition 77.0 ps"
