@@ -47,30 +47,56 @@ ci-early: place views
 	done; \
 	exit $$failed
 
-# every level from a clean checkout to GDS, the whole sign-off of each, partitions first, then revision B0 by its ECO
-# from A0's layouts and sign-off parasitics, with its own sign-off, then the project's own checks. each level's report
-# lands in build/signoff/NAME, where the top's run finds its partitions' verdicts
-signoff: finish views
+# every level from a clean checkout to GDS, the whole sign-off of each, revision B0 by its ECO from A0's layouts and
+# sign-off parasitics with its own sign-off, then the project's own checks. each level's report lands in
+# build/signoff/NAME, where the top's run finds its partitions' verdicts. with make -j the runs that don't wait on each
+# other go side by side; make signoff fails at the end when any level did not pass or any check failed
+signoff: signoff-a0 signoff-b0
 	@failed=0; \
-	$(MAKE) --no-print-directory signoff-a0 || failed=1; \
-	$(MAKE) --no-print-directory signoff-b0 || failed=1; \
-	$(MAKE) --no-print-directory bench check-flow equivalence scan-sim reset-sim targets targets-cases targets-b0 flat-timing \
-	  flat-timing-case top-ir top-ir-case ir-path handoff || failed=1; \
+	for name in $(SIGNOFF_NAMES); do \
+	  status=$$(cat build/signoff/$$name.status); \
+	  if [ "$$status" != 0 ]; then echo "$$name: sign-off exited with status $$status"; failed=1; fi; \
+	done; \
+	$(MAKE) --no-print-directory -k bench check-flow equivalence scan-sim reset-sim targets targets-cases targets-b0 \
+	  flat-timing flat-timing-case top-ir top-ir-case ir-path handoff || failed=1; \
 	exit $$failed
 
-signoff-a0: finish views
-	@failed=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out build/signoff/$$level || failed=1; \
-	done; \
-	exit $$failed
+# a level's whole sign-off is run again when its configuration, the pending list, its layout or its sources change. the
+# run's exit status lands in build/signoff/NAME.status, so that a level that does not pass stops neither the runs of
+# the other levels nor the top's, whose levels check reads the partitions' reports; delete the file to run it again
+SIGNOFF_NAMES := $(LEVELS) $(addsuffix _b0,$(LEVELS))
+SIGNOFF_SOURCES := $(wildcard rtl/*.sv rtl/*.svh tb/* macros/* model/* designs/*) signoff/pending
 
-signoff-b0: b0
-	@failed=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$${level}_b0.toml -j $(SIGNOFF_CORES) --out build/signoff/$${level}_b0 || failed=1; \
-	done; \
-	exit $$failed
+# $(1) the level, $(2) the configuration's name, $(3) the layout folder
+define signoff_level
+build/signoff/$(2).status: signoff/$(2).toml signoff/$(1).limits.toml signoff/$(1).design.toml $$(SIGNOFF_SOURCES) \
+    $$(wildcard constraints/$(1).*.sdc) $(if $(filter %_b0,$(2)),constraints/b0.sdc) build/$(1)/synth.v \
+    $(3)/final.def $(3)/final.gds
+	@mkdir -p build/signoff; rm -f $$@; \
+	signoff run signoff/$(2).toml -j $$(SIGNOFF_CORES) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1; \
+	echo $$$$? > $$@; cat build/signoff/$(2).log
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level),$(level),build/$(level))))
+$(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level),$(level)_b0,build/b0/$(level))))
+
+# the top reads its partitions' views, and their reports in its levels check
+partition_views = $(foreach corner,ss tt ff,$(1)/views/$(2)_$(corner).lib) $(1)/views/$(2).lef
+build/signoff/dodger_mtr.status: $(foreach level,$(PARTITIONS),build/signoff/$(level).status \
+    $(call partition_views,build/$(level),$(level)))
+build/signoff/dodger_mtr_b0.status: $(foreach level,$(PARTITIONS),build/signoff/$(level)_b0.status \
+    $(call partition_views,build/b0/$(level),$(level)))
+
+# the top's sign-off process takes 15 to 20 GB, so the two revisions' runs of the top go one after the other
+build/signoff/dodger_mtr_b0.status: | build/signoff/dodger_mtr.status
+
+# B0's ECO starts from the parasitics and timing that A0's whole sign-off wrote
+$(foreach level,$(LEVELS),build/signoff/$(level)/parasitics/SS.spef): build/signoff/%/parasitics/SS.spef: \
+    build/signoff/%.status
+	@test -f $@ || { echo "A0's sign-off of $* wrote no parasitics"; exit 1; }
+
+signoff-a0: $(foreach level,$(LEVELS),build/signoff/$(level).status)
+
+signoff-b0: $(foreach level,$(LEVELS),build/signoff/$(level)_b0.status)
 
 clean:
 	rm -rf build/*
