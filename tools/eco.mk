@@ -5,9 +5,6 @@ eco_run = LEVEL=$(1) BUILD=build/b0 $(2) PNR_TOOL_SETTINGS=tools/pnr_closing.tcl
   $(3) > $(4) 2>&1 || (tail -40 $(4); exit 1)
 ECO_COMMON = eco/b0.tcl constraints/b0.sdc flow/summary.tcl $(STAGE_COMMON)
 
-build/signoff/%/parasitics/SS.spef:
-	@echo "the ECO of $* starts from the parasitics of A0's sign-off run: run make signoff-a0 first"; exit 1
-
 # round N of a level's ECO: its start layout, the parasitics that sign-off extracted from it, the output folder
 eco_round = $(call eco_run,$(1),ECO_START=$(2)/final.odb ECO_PARASITICS=$(3) ECO_RESULTS=$(4),eco/b0.tcl,$(4)/eco.log) && \
   grep -E "^(eco|final):" $(4)/eco.log
