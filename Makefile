@@ -50,7 +50,8 @@ ci-early: place views
 # every level from a clean checkout to GDS, the whole sign-off of each, revision B0 by its ECO from A0's layouts and
 # sign-off parasitics with its own sign-off, then the project's own checks. each level's report lands in
 # build/signoff/NAME, where the top's run finds its partitions' verdicts. with make -j the runs that don't wait on each
-# other go side by side; make signoff fails at the end when any level did not pass or any check failed
+# other go side by side; make signoff fails at the end when a level's sign-off exits with an error (SIGNOFF FAIL or
+# ERROR; OPEN, whose misses are all on the pending list, exits 0) or any check failed
 signoff: signoff-a0 signoff-b0
 	@failed=0; \
 	for name in $(SIGNOFF_NAMES); do \
