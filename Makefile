@@ -66,6 +66,8 @@ signoff: signoff-a0 signoff-b0
 # run's exit status lands in build/signoff/NAME.status, so that a level that does not pass stops neither the runs of
 # the other levels nor the top's, whose levels check reads the partitions' reports; delete the file to run it again
 SIGNOFF_NAMES := $(LEVELS) $(addsuffix _b0,$(LEVELS))
+# SIGNOFF_RECORD=--record writes each run's figures to runs/signoff.csv
+SIGNOFF_RECORD ?=
 SIGNOFF_SOURCES := $(wildcard rtl/*.sv rtl/*.svh tb/* macros/* model/* designs/*) signoff/pending
 
 # $(1) the level, $(2) the configuration's name, $(3) the layout folder
@@ -74,7 +76,7 @@ build/signoff/$(2).status: signoff/$(2).toml signoff/$(1).limits.toml signoff/$(
     $$(wildcard constraints/$(1).*.sdc) $(if $(filter %_b0,$(2)),constraints/b0.sdc) build/$(1)/synth.v \
     $(3)/final.def $(3)/final.gds
 	@mkdir -p build/signoff; rm -f $$@; \
-	signoff run signoff/$(2).toml -j $$(SIGNOFF_CORES) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1; \
+	signoff run signoff/$(2).toml -j $$(SIGNOFF_CORES) $$(SIGNOFF_RECORD) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1; \
 	echo $$$$? > $$@; cat build/signoff/$(2).log
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level),$(level),build/$(level))))
