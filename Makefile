@@ -2,7 +2,7 @@ LEVELS := mtr_port mtr_crossbar dodger_mtr
 THREADS ?= 4
 SIGNOFF_CORES ?= 4
 
-.PHONY: all synth place bench model ci ci-function ci-early signoff signoff-a0 signoff-b0 clean
+.PHONY: all synth place bench model ci ci-function ci-early signoff signoff-a0 signoff-b0 signoff-checks clean
 
 all: place
 
@@ -48,19 +48,24 @@ ci-early: place views
 	exit $$failed
 
 # every level from a clean checkout to GDS, the whole sign-off of each, revision B0 by its ECO from A0's layouts and
-# sign-off parasitics with its own sign-off, then the project's own checks. each level's report lands in
+# sign-off parasitics with its own sign-off, and the project's own checks. each level's report lands in
 # build/signoff/NAME, where the top's run finds its partitions' verdicts. with make -j the runs that don't wait on each
 # other go side by side; make signoff fails at the end when a level's sign-off exits with an error (SIGNOFF FAIL or
 # ERROR; OPEN, whose misses are all on the pending list, exits 0) or any check failed
-signoff: signoff-a0 signoff-b0
+signoff: signoff-a0 signoff-b0 signoff-checks
 	@failed=0; \
-	for name in $(SIGNOFF_NAMES); do \
+	for name in $(SIGNOFF_NAMES) checks; do \
 	  status=$$(cat build/signoff/$$name.status); \
-	  if [ "$$status" != 0 ]; then echo "$$name: sign-off exited with status $$status"; failed=1; fi; \
+	  if [ "$$status" != 0 ]; then echo "$$name: exited with status $$status"; failed=1; fi; \
 	done; \
-	$(MAKE) --no-print-directory -k bench check-flow equivalence scan-sim reset-sim targets targets-cases targets-b0 \
-	  flat-timing flat-timing-case top-ir top-ir-case ir-path handoff || failed=1; \
 	exit $$failed
+
+# the project's checks read A0's layouts and the top's whole A0 run (IR share and path), and B0's layouts, but no
+# report of B0, so they run beside B0's whole sign-off; their exit status lands in build/signoff/checks.status
+SIGNOFF_CHECKS = bench check-flow equivalence scan-sim reset-sim targets targets-cases targets-b0 flat-timing \
+  flat-timing-case top-ir top-ir-case ir-path handoff
+signoff-checks: | build/signoff/dodger_mtr.status b0
+	@$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS); echo $$? > build/signoff/checks.status
 
 # a level's whole sign-off is run again when its configuration, the pending list, its layout or its sources change. the
 # run's exit status lands in build/signoff/NAME.status, so that a level that does not pass stops neither the runs of
@@ -92,10 +97,16 @@ build/signoff/dodger_mtr_b0.status: $(foreach level,$(PARTITIONS),build/signoff/
 # the top's sign-off process takes 15 to 20 GB, so the two revisions' runs of the top go one after the other
 build/signoff/dodger_mtr_b0.status: | build/signoff/dodger_mtr.status
 
-# B0's ECO starts from the parasitics and timing that A0's whole sign-off wrote
-$(foreach level,$(LEVELS),build/signoff/$(level)/parasitics/SS.spef): build/signoff/%/parasitics/SS.spef: \
-    build/signoff/%.status
-	@test -f $@ || { echo "A0's sign-off of $* wrote no parasitics"; exit 1; }
+# B0's ECO starts from the parasitics and timing of sign-off's slack and electrical checks on A0's layout, which the
+# whole run extracts alike, so that the ECO need not wait for the whole run
+define signoff_a0_timing
+build/signoff/$(1)_a0_timing/parasitics/SS.spef: signoff/$(1).toml signoff/$(1).limits.toml signoff/$(1).design.toml \
+    $$(wildcard constraints/$(1).*.sdc) build/$(1)/synth.v build/$(1)/final.def build/$(1)/final.gds \
+    $(if $(filter dodger_mtr,$(1)),$(foreach level,$(PARTITIONS),$(call partition_views,build/$(level),$(level))))
+	signoff run signoff/$(1).toml -j $$(SIGNOFF_CORES) --only slack,electrical --out build/signoff/$(1)_a0_timing \
+	  > build/signoff/$(1)_a0_timing.log 2>&1; tail -12 build/signoff/$(1)_a0_timing.log; test -f $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_a0_timing,$(level))))
 
 signoff-a0: $(foreach level,$(LEVELS),build/signoff/$(level).status)
 
