@@ -1,6 +1,6 @@
 # revision B0: the hold and transition ECO on A0's routed layouts, in rounds at each level. the first starts from the
-# parasitics of A0's sign-off, each later one from those of sign-off's timing checks on the round before. the
-# partitions come first, and the top works on their B0 views
+# parasitics of sign-off's timing checks on A0 (build/signoff/LEVEL_a0_timing), each later one from those of
+# sign-off's timing checks on the round before. the partitions come first, and the top works on their B0 views
 eco_run = LEVEL=$(1) BUILD=build/b0 $(2) PNR_TOOL_SETTINGS=tools/pnr_closing.tcl laypnr -threads $(THREADS) -no_splash -exit \
   $(3) > $(4) 2>&1 || (tail -40 $(4); exit 1)
 ECO_COMMON = eco/b0.tcl constraints/b0.sdc flow/summary.tcl $(STAGE_COMMON)
@@ -19,10 +19,10 @@ ECO_ROUNDS_mtr_crossbar = 3
 ECO_ROUNDS_dodger_mtr = 3
 
 define eco_chain
-build/b0/$(1)/round1/final.odb build/b0/$(1)/round1/final.def build/b0/$(1)/round1/final.spef &: build/$(1)/final.odb build/signoff/$(1)/parasitics/SS.spef \
-    $$(ECO_COMMON) $$(wildcard eco/$(1).tcl)
+build/b0/$(1)/round1/final.odb build/b0/$(1)/round1/final.def build/b0/$(1)/round1/final.spef &: build/$(1)/final.odb \
+    build/signoff/$(1)_a0_timing/parasitics/SS.spef $$(ECO_COMMON) $$(wildcard eco/$(1).tcl)
 	mkdir -p build/b0/$(1)/round1/reports
-	$$(call eco_round,$(1),build/$(1),build/signoff/$(1)/parasitics,build/b0/$(1)/round1)
+	$$(call eco_round,$(1),build/$(1),build/signoff/$(1)_a0_timing/parasitics,build/b0/$(1)/round1)
 
 $(foreach round,$(shell seq 2 $(ECO_ROUNDS_$(1))),$(call eco_next,$(1),$(round),$(shell expr $(round) - 1)))
 endef
