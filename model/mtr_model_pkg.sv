@@ -7,7 +7,15 @@ package mtr_model_pkg;
   localparam int TAG_INPUT = 6;
   localparam int TAG_MARK = 9;
   localparam int TAG_NUMBER = 16;
+  localparam int TAG_BITS = 48;
+  localparam int TAG_KEY = 48;
   localparam logic [6:0] MARK = 7'h5a;
+
+  // the tag goes out XOR a random key in the next 48 bits, so that every data bit of every flit varies and a
+  // stuck bit in any buffer entry shows as a wrong tag or wrong data
+  function automatic logic [TAG_BITS-1:0] flit_tag(logic [DATA_BITS-1:0] data);
+    return data[0 +: TAG_BITS] ^ data[TAG_KEY +: TAG_BITS];
+  endfunction
 
   // copies on their pins, and the upstream credit after the last copy's pin
   localparam int FIRST_BRANCH_LIMIT = 10;
@@ -157,14 +165,16 @@ package mtr_model_pkg;
     function ingress_result ingress(int i, logic [STREAM_BITS-1:0] stream, logic last, logic [DATA_BITS-1:0] data,
                                     longint cycle);
       mtr_flit flit;
+      logic [TAG_BITS-1:0] tag;
       if (in_reset) begin
         return INGRESS_IN_RESET;
       end
+      tag = flit_tag(data);
       if (uncertain[i] && stream < STREAMS && enable[i][stream] && occupancy[i][stream] < size[i][stream]) begin
         flit = new();
         flit.input_port = i;
         flit.stream = stream;
-        flit.number = data[TAG_NUMBER +: 32];
+        flit.number = tag[TAG_NUMBER +: 32];
         flit.data = data;
         flit.last = last;
         flit.mask = fork_mask[i][stream];
@@ -190,7 +200,7 @@ package mtr_model_pkg;
       flit = new();
       flit.input_port = i;
       flit.stream = stream;
-      flit.number = data[TAG_NUMBER +: 32];
+      flit.number = tag[TAG_NUMBER +: 32];
       flit.data = data;
       flit.last = last;
       flit.mask = fork_mask[i][stream];
@@ -291,11 +301,13 @@ package mtr_model_pkg;
       int expected;
       int found;
       mtr_flit flit;
-      i = data[TAG_INPUT +: 3];
-      s = data[TAG_STREAM +: STREAM_BITS];
-      number = data[TAG_NUMBER +: 32];
-      if (data[TAG_MARK +: 7] != MARK || s >= STREAMS) begin
-        fail($sformatf("output %0d: flit with no valid identity (data %h)", o, data[63:0]));
+      logic [TAG_BITS-1:0] tag;
+      tag = flit_tag(data);
+      i = tag[TAG_INPUT +: 3];
+      s = tag[TAG_STREAM +: STREAM_BITS];
+      number = tag[TAG_NUMBER +: 32];
+      if (tag[TAG_MARK +: 7] != MARK || s >= STREAMS) begin
+        fail($sformatf("output %0d: flit with no valid identity (tag %h, data %h)", o, tag, data[95:0]));
         return;
       end
       expected = -1;

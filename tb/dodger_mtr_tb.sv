@@ -266,11 +266,13 @@ module dodger_mtr_tb;
   longint window_count [PORTS];
   longint window_source [PORTS][PORTS];
 
-  // arbitration order on one output: successive flits follow the key list in order
-  int rotation_output = -1;
+  // arbitration order on chosen outputs: successive flits follow the key list in order, one per cycle
+  bit rotation_check [PORTS];
   bit rotation_by_input = 0;
   int rotation_keys [$];
-  int rotation_last = -1;
+  int rotation_last [PORTS];
+  longint rotation_cycle [PORTS];
+  int rotation_count [PORTS];
   int apb_reset_edges = 0;
 
   // streams opened by the test, checked at the end
@@ -310,30 +312,55 @@ module dodger_mtr_tb;
 
   function automatic logic [DATA_BITS-1:0] flit_data(int i, int s, int unsigned number);
     logic [DATA_BITS-1:0] data;
+    logic [TAG_BITS-1:0] tag;
     for (int w = 0; w < DATA_BITS / 32; w++) begin
       data[32*w +: 32] = random_next();
     end
-    data[TAG_STREAM +: STREAM_BITS] = STREAM_BITS'(s);
-    data[TAG_INPUT +: 3] = 3'(i);
-    data[TAG_MARK +: 7] = MARK;
-    data[TAG_NUMBER +: 32] = number;
+    tag[TAG_STREAM +: STREAM_BITS] = STREAM_BITS'(s);
+    tag[TAG_INPUT +: 3] = 3'(i);
+    tag[TAG_MARK +: 7] = MARK;
+    tag[TAG_NUMBER +: 32] = number;
+    data[0 +: TAG_BITS] = tag ^ data[TAG_KEY +: TAG_BITS];
     return data;
   endfunction
 
-  function automatic void check_rotation(int key);
+  function automatic void start_rotation(logic [PORTS-1:0] outputs, bit by_input);
+    rotation_by_input = by_input;
+    for (int o = 0; o < PORTS; o++) begin
+      rotation_check[o] = outputs[o];
+      rotation_last[o] = -1;
+      rotation_cycle[o] = -1;
+      rotation_count[o] = 0;
+    end
+  endfunction
+
+  function automatic void stop_rotation();
+    for (int o = 0; o < PORTS; o++) begin
+      rotation_check[o] = 0;
+    end
+  endfunction
+
+  function automatic void check_rotation(int o, int key);
     int position = -1;
+    int last = rotation_last[o];
     foreach (rotation_keys[k]) begin
       if (rotation_keys[k] == key) begin
         position = k;
       end
     end
     if (position < 0) begin
-      fail($sformatf("output %0d: flit from %0d outside the arbitration check", rotation_output, key));
-    end else if (rotation_last >= 0 && rotation_keys[(rotation_last + 1) % rotation_keys.size()] != key) begin
-      fail($sformatf("output %0d: %0d followed %0d, round robin gives %0d", rotation_output, key,
-                     rotation_keys[rotation_last], rotation_keys[(rotation_last + 1) % rotation_keys.size()]));
+      fail($sformatf("output %0d: flit from %0d outside the arbitration check", o, key));
+    end else if (last >= 0 && rotation_keys[(last + 1) % rotation_keys.size()] != key) begin
+      fail($sformatf("output %0d: %0d followed %0d, round robin gives %0d", o, key, rotation_keys[last],
+                     rotation_keys[(last + 1) % rotation_keys.size()]));
     end
-    rotation_last = position;
+    if (rotation_cycle[o] >= 0 && cycle - 1 != rotation_cycle[o] + 1) begin
+      fail($sformatf("output %0d: flit from %0d %0d cycles after the one before, expected the next cycle", o, key,
+                     cycle - 1 - rotation_cycle[o]));
+    end
+    rotation_last[o] = position;
+    rotation_cycle[o] = cycle - 1;
+    rotation_count[o]++;
   endfunction
 
   // a flit released by a single credit of its exhausted branch
@@ -362,24 +389,26 @@ module dodger_mtr_tb;
       link_flit arrival;
       if (out_valid[o] === 1'b1) begin
         int d;
+        logic [TAG_BITS-1:0] tag;
         quiet = 0;
         d = out_stream[o];
+        tag = flit_tag(out_data[o]);
         model.deliver(o, out_data[o], out_stream[o], out_last[o], cycle - 1);
         if (o == wake_output) begin
           check_wake(o, d);
         end
-        if (out_data[o][TAG_INPUT +: 3] == 3'(order_input)) begin
+        if (tag[TAG_INPUT +: 3] == 3'(order_input)) begin
           if (order_seen.size() == 0) begin
             order_first_cycle = cycle - 1;
           end
-          order_seen.push_back(int'(out_data[o][TAG_STREAM +: STREAM_BITS]));
+          order_seen.push_back(int'(tag[TAG_STREAM +: STREAM_BITS]));
         end
         if (window_open) begin
           window_count[o]++;
-          window_source[o][out_data[o][TAG_INPUT +: 3]]++;
-          if (o == rotation_output) begin
-            check_rotation(rotation_by_input ? int'(out_data[o][TAG_INPUT +: 3]) : d);
-          end
+          window_source[o][tag[TAG_INPUT +: 3]]++;
+        end
+        if (rotation_check[o]) begin
+          check_rotation(o, rotation_by_input ? int'(tag[TAG_INPUT +: 3]) : d);
         end
       end
       arrival = '{valid: out_valid[o] === 1'b1, last: out_last[o], stream: out_stream[o], data: out_data[o]};
@@ -1212,30 +1241,53 @@ module dodger_mtr_tb;
       close_stream(i, 2);
     end
 
-    // all eight inputs on output 3
+    // all eight inputs broadcast, so that every output arbitrates among all eight
     random_senders(100, 100);
     for (int i = 0; i < PORTS; i++) begin
-      open_stream(i, 3, 8'h08, 24, 24, i, 24);
+      open_stream(i, 3, 8'hff, 24, 24, i, 24);
     end
     for (int i = 0; i < PORTS; i++) begin
       send(i, 3, 300);
     end
     wait_cycles(200);
-    rotation_output = 3;
-    rotation_by_input = 1;
     rotation_keys = '{0, 1, 2, 3, 4, 5, 6, 7};
-    rotation_last = -1;
+    start_rotation(8'hff, 1);
     open_window();
     wait_cycles(800);
     close_window();
-    rotation_output = -1;
-    expect_full_rate(3, "contention");
-    for (int i = 0; i < PORTS; i++) begin
-      if (window_source[3][i] < window_cycles / 10) begin
-        fail($sformatf("contention: input %0d got %0d of %0d cycles on output 3", i, window_source[3][i], window_cycles));
+    stop_rotation();
+    for (int o = 0; o < PORTS; o++) begin
+      expect_full_rate(o, "contention");
+      for (int i = 0; i < PORTS; i++) begin
+        if (window_source[o][i] < window_cycles / 10) begin
+          fail($sformatf("contention: input %0d got %0d of %0d cycles on output %0d", i, window_source[o][i],
+                         window_cycles, o));
+        end
       end
     end
     drain();
+
+    // a lone flit from one input, an idle gap, then one flit from every input in one cycle. every output must
+    // start its round robin after the lone flit's input, which an order lost while idle would not
+    for (int lead = 0; lead < PORTS; lead++) begin
+      send(lead, 3, 1);
+      settle();
+      start_rotation(8'hff, 1);
+      for (int o = 0; o < PORTS; o++) begin
+        rotation_last[o] = lead;
+      end
+      for (int i = 0; i < PORTS; i++) begin
+        send(i, 3, 1);
+      end
+      settle();
+      stop_rotation();
+      for (int o = 0; o < PORTS; o++) begin
+        if (rotation_count[o] != PORTS) begin
+          fail($sformatf("output %0d: %0d of the %0d flits sent after a lone flit of input %0d", o, rotation_count[o],
+                         PORTS, lead));
+        end
+      end
+    end
     for (int i = 0; i < PORTS; i++) begin
       close_stream(i, 3);
     end
@@ -1255,14 +1307,12 @@ module dodger_mtr_tb;
     send(2, 4, 200);
     send(2, 5, 200);
     wait_cycles(150);
-    rotation_output = 6;
-    rotation_by_input = 0;
     rotation_keys = '{4, 5, 6, 7};
-    rotation_last = -1;
+    start_rotation(8'h40, 0);
     open_window();
     wait_cycles(500);
     close_window();
-    rotation_output = -1;
+    stop_rotation();
     expect_full_rate(6, "back-to-back streams");
     drain();
     check_stream(5, 4);
@@ -1365,14 +1415,12 @@ module dodger_mtr_tb;
     // another input takes output 2 every cycle: the two inputs alternate on it
     send(3, 6, ENDLESS);
     wait_cycles(100);
-    rotation_output = 2;
-    rotation_by_input = 1;
     rotation_keys = '{0, 3};
-    rotation_last = -1;
+    start_rotation(8'h04, 1);
     open_window();
     wait_cycles(400);
     close_window();
-    rotation_output = -1;
+    stop_rotation();
     expect_full_rate(2, "two inputs on output 2");
 
     // the stalls come and go at random
