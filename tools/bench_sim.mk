@@ -27,3 +27,25 @@ $(BENCH_SIM_DIR)/branch_credit_ignored_rejected.ok: $(BENCH_SIM_SOURCES) tests/c
 	touch $@
 
 bench: $(BENCH_SIM_DIR)/branch_credit_ignored_rejected.ok
+
+# the bad input must fail on the round robin of output 7, which the order checks of test=forks see first
+$(BENCH_SIM_DIR)/output7_fixed_priority_rejected.ok: $(BENCH_SIM_SOURCES) tests/cases/output7_fixed_priority.sv \
+    tools/bench_sim.mk
+	@rm -f $@
+	@mkdir -p $(BENCH_SIM_DIR)
+	@timeout $(BENCH_SIM_TIMEOUT) poppy sim --threads 2 --timescale 1ns/1ps --top dodger_mtr_tb \
+	  -v $(BENCH_SIM_CELLS) $(BENCH_SIM_SOURCES) tests/cases/output7_fixed_priority.sv +test=forks \
+	  +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_SIM_DIR)/output7_fixed_priority.log 2>&1; \
+	verdict=$$(grep -v '^- ' $(BENCH_SIM_DIR)/output7_fixed_priority.log | tail -1); \
+	if [ "$$verdict" != "BENCH FAIL" ]; then \
+	  echo "tests/cases/output7_fixed_priority.sv was not rejected"; \
+	  tail -20 $(BENCH_SIM_DIR)/output7_fixed_priority.log; \
+	  exit 1; \
+	fi; \
+	grep -m1 "^ERROR" $(BENCH_SIM_DIR)/output7_fixed_priority.log | grep -q "output 7: .* round robin gives" || \
+	  { grep -m5 "^ERROR" $(BENCH_SIM_DIR)/output7_fixed_priority.log; exit 1; }; \
+	echo "tests/cases/output7_fixed_priority.sv rejected:" \
+	  "$$(grep -m1 '^ERROR' $(BENCH_SIM_DIR)/output7_fixed_priority.log)"; \
+	touch $@
+
+bench: $(BENCH_SIM_DIR)/output7_fixed_priority_rejected.ok
