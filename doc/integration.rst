@@ -9,9 +9,9 @@ of its quad), an APB3 slave, the scan ports and one supply. It runs at 1.47 GHz
 interface specification, and its design in the specification.
 
 Two revisions are handed over. A0 is the routed layout of run 111, with the
-sign-off runs 112 (``mtr_port``), 120 (``mtr_crossbar``) and 123 (the top). B0 is
+sign-off runs 112 (``mtr_port``), 120 (``mtr_crossbar``) and 125 (the top). B0 is
 a hold and transition ECO on A0's layouts, built as runs 117 to 119, with the
-sign-off runs 121, 122 and 124. B0 keeps A0's outline, pins, macros and clock trees, so a chip
+sign-off runs 121, 122 and 127. B0 keeps A0's outline, pins, macros and clock trees, so a chip
 floorplan made for A0 takes B0 unchanged.
 
 Views
@@ -123,7 +123,7 @@ and the scan pins stand at the middle of the west edge. Positions along the
 north and south edges are measured from the west edge, and along the east and
 west edges from the south edge. The table is read from the routed DEF of run 111.
 B0's pins are A0's, which sign-off's frozen check confirms at every level (runs
-121, 122 and 124).
+121, 122 and 127).
 
 .. list-table::
    :header-rows: 1
@@ -319,7 +319,7 @@ activity.
      - 5.47% (open, the tool's row)
      - 4.83%
      - 2%
-     - runs 103 (power) and 123
+     - run 125
    * - top, partitions spread over their pins
      -
      - 1.66%
@@ -609,7 +609,7 @@ plan. The figures are sign-off's, from the runs named.
      - 20 ps
    * - Outline, pins, macros, clock trees
      - run 111
-     - A0's, unchanged (frozen check, runs 121, 122 and 124)
+     - A0's, unchanged (frozen check, runs 121, 122 and 127)
    * - Logic
      - equivalent to the RTL
      - equivalent to the RTL
@@ -633,14 +633,13 @@ plan. The figures are sign-off's, from the runs named.
      - port 96.2 ps, crossbar 96.9 ps, top 94.0 ps
      - port 79.1 ps, crossbar 76.1 ps, top 77.0 ps
    * - Sign-off verdict
-     - port PASS (run 112), crossbar PASS (run 120), top not signed off: run
-       123 stopped on memory after 25 checks, run 103 OPEN on IR drop
-     - port PASS (run 121), crossbar PASS (run 122), top not signed off:
-       run 124 FAIL, its power, IR and levels checks stopped with an
-       error on the crossbar's missing report, 27 checks passed
+     - port PASS (run 112), crossbar PASS (run 120), top OPEN on IR drop
+       alone, the tool's row (run 125)
+     - port PASS (run 121), crossbar PASS (run 122), top OPEN on IR drop
+       alone, the tool's row (run 127)
 
-The A0 figures are from runs 112, 120 and 114 (the top's slack) and 103 (the
-top's transition), the B0 figures from runs 121, 122 and 124. Hold uncertainty and transition are the only constraint changes,
+The A0 figures are from runs 112, 120 and 125, the B0 figures from runs 121,
+122 and 127. Hold uncertainty and transition are the only constraint changes,
 and both come from ``constraints/b0.sdc``, read after each mode's own
 constraints.
 
@@ -648,13 +647,9 @@ Open items
 ==========
 
 The pending list of sign-off holds three rows, all on the top's static IR
-drop; no other check is open at any level of either revision. Neither top has
-a complete whole sign-off run on this build: A0's (run 123) stopped on the
-machine's memory before drc, mutants and levels, and run 103 on the same layout
-is SIGNOFF OPEN on IR drop alone; B0's (run 124) could not read the crossbar's
-B0 report, whose run had not ended, so its power, IR and levels checks stopped
-with an error (SIGNOFF FAIL, 27 checks passed). Both partitions of both revisions are SIGNOFF PASS. Pin names are the
-die's.
+drop, and no other check is open at any level of either revision. Both
+partitions of both revisions are SIGNOFF PASS, and the top of each revision is
+SIGNOFF OPEN on its IR drop alone (runs 125 and 127). Pin names are the die's.
 
 .. list-table::
    :header-rows: 1
@@ -674,7 +669,7 @@ die's.
        points lie in the port's own M6 pin. The project's check with the
        current drawn along the pins reads 1.66% and 1.42%, and 2.45% and
        2.28% with the port.
-     - run 123, ``make top-ir``, ``make ir-path``
+     - runs 125 and 127, ``make top-ir``, ``make ir-path``
    * - Hold buffers of the top's own cells
      - A0
      - 11.57% of the top's own cell area; 2.01% over the chip, against
@@ -696,7 +691,7 @@ die's.
      - B0's 4 ps of extra hold uncertainty narrows the window between the
        input delay at SS and hold at FF, and the capture registers' clocks
        are frozen.
-     - run 124
+     - run 127
    * - SRAM timing
      - both
      - every path through an SRAM

@@ -139,3 +139,7 @@ compares with later runs.
    "122","mtr_crossbar","whole B0 sign-off on run 118, with --record","+21.0","","+3.0","","","15,400","","SIGNOFF PASS: 28 checks pass; 108 cells added and 830 resized (1.08%), 387 moved (0.44%), every frozen item unchanged, IR 0.40% and 0.41%, worst transition 76.1 ps, mutants 26 of 30 and 15 of 20, power 33.3 mW"
    "123","dodger_mtr","whole sign-off on run 111","","","","","","","","stopped by the machine's memory limit (the sign-off process at 14 GB beside B0's top run) after 25 checks: 24 pass, slack, lvs, equivalence, gatesim and routing among them, and ir fails at 5.47% (VDD) and 4.83% (VSS) at u_port_west, as in run 103, whose rows were not listed at its start; drc, mutants, levels and the record were not reached"
    "124","dodger_mtr","whole B0 sign-off on run 119, with --record","+1.2","","+0.8","","","3,880 own","","SIGNOFF FAIL: 27 checks pass, frozen, equivalence, lvs, drc, mutants, gatesim and routing among them; power, ir and levels stopped with an error, since each read the crossbar's B0 report, which run 122 had not yet written when this run started; 0 cells added and 196 resized (0.66%), 117 moved (0.40%), worst transition 77.0 ps"
+   "125","dodger_mtr","whole sign-off on run 111 by make signoff, alone on the machine's memory, with --record","+2.8","","+2.5","","","3,879 own","63.8%","SIGNOFF OPEN: 28 checks pass, drc, lvs, equivalence, gatesim, mutants (27 of 30, 19 of 20), levels (port and crossbar PASS) and power (514.7 mW) among them; IR open on the tool's row at 5.47% (VDD) and 4.83% (VSS), the same figures with sign-off 1.6d as runs 103 and 123; worst transition 94.0 ps; 82 minutes, its sign-off process at up to 14.6 GB"
+   "126","dodger_mtr","B0's three rounds again by make signoff, from run 125's parasitics","+1.2","","+0.8","","","","","sign-off's slack after each round as in run 119 (setup -0.24, +0.75 and +1.17 ps, hold +0.79 ps), with 186, 18 and 1 cells resized by the rounds: the whole A0 run gives the ECO the same start as the timing checks of run 114"
+   "127","dodger_mtr","whole B0 sign-off on run 126 by make signoff, after the partitions' B0 runs 121 and 122 and alone on the machine's memory, with --record","+1.2","","+0.8","","","3,880 own","","SIGNOFF OPEN: 29 checks pass, frozen, equivalence, lvs, drc, mutants (27 of 30, 19 of 20), levels (port and crossbar PASS), goals and power (515.0 mW) among them; IR open on the tool's row at 5.47% and 4.83%; 0 cells added and 196 resized (0.66%), 117 moved (0.40%), as in run 124, so the ECO repeats exactly; worst transition 77.0 ps"
+   "128","mtr_crossbar","sign-off's bench, coverage and mutants checks with the bench of commit a82ae6c (tags XOR a random key, round robin checked on every output and after an idle gap)","","","","","","","","mutants 29 of 30 and 20 of 20 caught, from 26 of 30 and 15 of 20 with the earlier bench (runs 120 and 122); the survivor is the reset value of one credit copy to the west port (bit 2 of credit_west_valid), which the port takes while every fork mask is still 0, so it never reaches the die pins"

@@ -26,6 +26,7 @@ dodger_mtr_b0,exceptions,18
 dodger_mtr_b0,hold_slack_ns,0.000787
 dodger_mtr_b0,max_delays_ns,0.68
 dodger_mtr_b0,period_ns,0.68
+dodger_mtr_b0,power_mw,515.025
 dodger_mtr_b0,setup_slack_ns,0.001166
 dodger_mtr_b0,synth_cells,10275
 dodger_mtr_b0,timed_endpoints,34173

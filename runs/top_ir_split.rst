@@ -135,3 +135,6 @@ top, VDD         5.47% at u_port_west's pin   1.60% at the east edge         5.4
 top, VSS         4.83% at u_port_west's pin   1.30% at the east edge         4.83% at u_port_west's pin
 top + port, VDD  6.26%                        2.39%                          6.26%
 ================ ============================ ============================== ============================
+
+The top's whole runs alone on the machine, A0's (run 125) and B0's (run 127), read the same 5.47% and 4.83% at
+``u_port_west`` with version 1.6d, and each ends SIGNOFF OPEN on these rows alone.
