@@ -143,3 +143,5 @@ compares with later runs.
    "126","dodger_mtr","B0's three rounds again by make signoff, from run 125's parasitics","+1.2","","+0.8","","","","","sign-off's slack after each round as in run 119 (setup -0.24, +0.75 and +1.17 ps, hold +0.79 ps), with 186, 18 and 1 cells resized by the rounds: the whole A0 run gives the ECO the same start as the timing checks of run 114"
    "127","dodger_mtr","whole B0 sign-off on run 126 by make signoff, after the partitions' B0 runs 121 and 122 and alone on the machine's memory, with --record","+1.2","","+0.8","","","3,880 own","","SIGNOFF OPEN: 29 checks pass, frozen, equivalence, lvs, drc, mutants (27 of 30, 19 of 20), levels (port and crossbar PASS), goals and power (515.0 mW) among them; IR open on the tool's row at 5.47% and 4.83%; 0 cells added and 196 resized (0.66%), 117 moved (0.40%), as in run 124, so the ECO repeats exactly; worst transition 77.0 ps"
    "128","mtr_crossbar","sign-off's bench, coverage and mutants checks with the bench of commit a82ae6c (tags XOR a random key, round robin checked on every output and after an idle gap)","","","","","","","","mutants 29 of 30 and 20 of 20 caught, from 26 of 30 and 15 of 20 with the earlier bench (runs 120 and 122); the survivor is the reset value of one credit copy to the west port (bit 2 of credit_west_valid), which the port takes while every fork mask is still 0, so it never reaches the die pins"
+   "129","dodger_mtr","sign-off's lock, design, bench, coverage and mutants checks with the bench of commit a82ae6c","","","","","","","","lines 781 of 781 and branches 269 of 269 covered; mutants 27 of 30 and 19 of 20, the same survivors as run 125: the APB slave's wait after its reset shortened, two clock gates held open, and the configuration master's held write flag loaded outside its capture cycle, none of which breaks the interface specification at the die pins"
+   "130","mtr_port","sign-off's bench, coverage and mutants checks with the bench of commit a82ae6c","","","","","","","","mutants 27 of 30 and 19 of 20, the same survivors as run 112: two flags of one branch counter at the wrap from 255, which configuration rule 3 excludes, and the local input's clock gate held open"
