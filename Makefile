@@ -103,6 +103,7 @@ define signoff_a0_timing
 build/signoff/$(1)_a0_timing/parasitics/SS.spef: signoff/$(1).toml signoff/$(1).limits.toml signoff/$(1).design.toml \
     $$(wildcard constraints/$(1).*.sdc) build/$(1)/synth.v build/$(1)/final.def build/$(1)/final.gds \
     $(if $(filter dodger_mtr,$(1)),$(foreach level,$(PARTITIONS),$(call partition_views,build/$(level),$(level))))
+	@mkdir -p build/signoff
 	signoff run signoff/$(1).toml -j $$(SIGNOFF_CORES) --only slack,electrical --out build/signoff/$(1)_a0_timing \
 	  > build/signoff/$(1)_a0_timing.log 2>&1; tail -12 build/signoff/$(1)_a0_timing.log; test -f $$@
 endef
