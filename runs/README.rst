@@ -145,3 +145,4 @@ compares with later runs.
    "128","mtr_crossbar","sign-off's bench, coverage and mutants checks with the bench of commit a82ae6c (tags XOR a random key, round robin checked on every output and after an idle gap)","","","","","","","","mutants 29 of 30 and 20 of 20 caught, from 26 of 30 and 15 of 20 with the earlier bench (runs 120 and 122); the survivor is the reset value of one credit copy to the west port (bit 2 of credit_west_valid), which the port takes while every fork mask is still 0, so it never reaches the die pins"
    "129","dodger_mtr","sign-off's lock, design, bench, coverage and mutants checks with the bench of commit a82ae6c","","","","","","","","lines 781 of 781 and branches 269 of 269 covered; mutants 27 of 30 and 19 of 20, the same survivors as run 125: the APB slave's wait after its reset shortened, two clock gates held open, and the configuration master's held write flag loaded outside its capture cycle, none of which breaks the interface specification at the die pins"
    "130","mtr_port","sign-off's bench, coverage and mutants checks with the bench of commit a82ae6c","","","","","","","","mutants 27 of 30 and 19 of 20, the same survivors as run 112: two flags of one branch counter at the wrap from 255, which configuration rule 3 excludes, and the local input's clock gate held open"
+   "131","mtr_port, mtr_crossbar, dodger_mtr","make -j4 signoff from a clean checkout at commit 6f0bccf, with the current bench, stopped before its tops' whole runs had ended","+14.8; +20.1; ","","+1.4; +2.3; ","","","","","every layout of A0 and B0 (final.def) identical byte for byte to runs 111, 117, 118 and 126, which runs 112 to 127 signed off; the top's B0 rounds as in run 119; A0 port SIGNOFF PASS (29 checks, power 113.4 mW and IR 0.80% and 0.90% with the bench's keyed tags, from 112.7 mW and 0.79% and 0.86%); B0 port SIGNOFF PASS (30 checks); A0 crossbar SIGNOFF FAIL on record alone: its power rose with the keyed tags to 34.7 mW against the 33.2 mW recorded (2% allowed), 27 checks pass, mutants 29 of 30 and 20 of 20; the figures must be recorded again (SIGNOFF_RECORD=--record); B0 crossbar and A0 top stopped; the first attempt at commit 983b6fe stopped after the crossbar's finish on a missing build/signoff folder"
