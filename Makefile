@@ -14,6 +14,7 @@ include tools/equivalence.mk
 include tools/scan_sim.mk
 include tools/reset_sim.mk
 include tools/bench_sim.mk
+include tools/credit_wrap.mk
 include tb/tb.mk
 include formal/model.mk
 include tests/targets.mk
@@ -24,8 +25,8 @@ place: $(foreach level,$(LEVELS),build/$(level)/place.odb)
 
 # checks of every landing: function at every level, the flow at full size through routing and GDS with its checks,
 # the early sign-off on each placed database, equivalence of the routed netlist, the floorplan and scan targets, the
-# scan shift and the outputs after reset
-ci: ci-function finish check-flow ci-early equivalence check-floorplan scan-sim reset-sim
+# scan shift, the outputs after reset, and the port's branch counters beyond configuration rule 3
+ci: ci-function credit-wrap finish check-flow ci-early equivalence check-floorplan scan-sim reset-sim
 
 # coverage and mutants are drawn at the top, whose RTL holds every module; the partitions run the same bench where
 # they stand
@@ -62,7 +63,7 @@ signoff: signoff-a0 signoff-b0 signoff-checks
 
 # the project's checks read A0's layouts and the top's whole A0 run (IR share and path), and B0's layouts, but no
 # report of B0, so they run beside B0's whole sign-off; their exit status lands in build/signoff/checks.status
-SIGNOFF_CHECKS = bench check-flow equivalence scan-sim reset-sim targets targets-cases targets-b0 flat-timing \
+SIGNOFF_CHECKS = bench credit-wrap check-flow equivalence scan-sim reset-sim targets targets-cases targets-b0 flat-timing \
   flat-timing-case top-ir top-ir-case ir-path handoff
 signoff-checks: | build/signoff/dodger_mtr.status b0
 	@$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS); echo $$? > build/signoff/checks.status
