@@ -74,7 +74,7 @@ signoff-checks: | build/signoff/dodger_mtr.status b0
 SIGNOFF_NAMES := $(LEVELS) $(addsuffix _b0,$(LEVELS))
 # SIGNOFF_RECORD=--record writes each run's figures to runs/signoff.csv
 SIGNOFF_RECORD ?=
-SIGNOFF_SOURCES := $(wildcard rtl/*.sv rtl/*.svh tb/* macros/* model/* designs/*) signoff/pending
+SIGNOFF_SOURCES := $(wildcard rtl/*.sv rtl/*.svh tb/*.sv macros/* model/* designs/*) signoff/pending
 
 # $(1) the level, $(2) the configuration's name, $(3) the layout folder
 define signoff_level
@@ -95,8 +95,11 @@ build/signoff/dodger_mtr.status: $(foreach level,$(PARTITIONS),build/signoff/$(l
 build/signoff/dodger_mtr_b0.status: $(foreach level,$(PARTITIONS),build/signoff/$(level)_b0.status \
     $(call partition_views,build/b0/$(level),$(level)))
 
-# the top's sign-off process takes 15 to 20 GB, so the two revisions' runs of the top go one after the other
+# the top's sign-off process takes 15 to 20 GB, so the two revisions' runs of the top go one after the other. a
+# partition's whole run takes 6 to 9 GB, and each revision's run of a partition goes after the other's too: with four
+# whole runs side by side beside the top's layout, memory ran out and the kernel killed the crossbar's B0 run
 build/signoff/dodger_mtr_b0.status: | build/signoff/dodger_mtr.status
+$(foreach level,$(PARTITIONS),$(eval build/signoff/$(level)_b0.status: | build/signoff/$(level).status))
 
 # B0's ECO starts from the parasitics and timing of sign-off's slack and electrical checks on A0's layout, which the
 # whole run extracts alike, so that the ECO need not wait for the whole run
