@@ -38,8 +38,10 @@ $(CREDIT_WRAP_DIR)/$(1)_rejected.ok: tests/cases/credit_wrap_$(1).sed rtl/mtr_po
 	touch $$@
 endef
 $(eval $(call credit_wrap_case,ignored,granted without a credit))
+$(eval $(call credit_wrap_case,kept_zero,nothing was granted))
+$(eval $(call credit_wrap_case,taken_wrap,granted without a credit))
 $(eval $(call credit_wrap_case,saturates,model 0))
 $(eval $(call credit_wrap_case,never_ready,nothing was granted))
 
 .PHONY: credit-wrap
-credit-wrap: $(CREDIT_WRAP_DIR)/rtl.ok $(foreach case,ignored saturates never_ready,$(CREDIT_WRAP_DIR)/$(case)_rejected.ok)
+credit-wrap: $(CREDIT_WRAP_DIR)/rtl.ok $(foreach case,ignored kept_zero taken_wrap saturates never_ready,$(CREDIT_WRAP_DIR)/$(case)_rejected.ok)
