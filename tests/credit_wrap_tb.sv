@@ -2,12 +2,16 @@
 
 // Branch counters of one port input outside configuration rule 3, which keeps a counter at 128 or below: counters
 // are written up to 255 and credits come back beyond what was sent, so that a returned credit wraps a counter from
-// 255 to 0. The scheduler beside the counters grants whenever their flags let it, with data always left and the
-// holding queue always free. The assertion that the bench binds into the counters (a granted stream holds a credit on
-// every branch of its fork) stops the run on the first grant without a credit; a model of each counter from the
-// register description (a write wins; a pick and a returned credit together leave it; arithmetic modulo 256) checks
-// every value, and a stream whose branches all hold two credits or more for three cycles must see a grant. The run
-// passes when the simulator exits 0 and no check of its own failed.
+// 255 to 0. The read scheduler sits beside the counters with its holding queue always free; the bench turns each of
+// four streams on and off in phases (one stream alone in about half of them) and writes a stream's counters only
+// while it has been off for three cycles, as the other configuration rules ask. Checks: the assertion that the bench
+// binds into the counters (a granted stream holds a credit on every branch of its fork) stops the run on the first
+// grant without a credit; a model of each counter from the register description (a write wins; a pick and a returned
+// credit together leave it; arithmetic modulo 256) checks every value; and no cycle may pass without a grant while a
+// stream that was on holds a credit on every branch beyond the one its last pick still takes. A grant at 255 in the
+// cycle in which a returned credit wraps that counter to 0 is within the assertion, and its pick then takes the
+// counter from 0 to 255: the counters' flags read that as no credit, so the stream may miss the next cycle's grant.
+// The run passes when the simulator exits 0 and no check of its own failed.
 module credit_wrap_tb;
 
   import mtr_pkg::*;
@@ -33,6 +37,7 @@ module credit_wrap_tb;
   logic [STREAMS-1:0]                             credit_ready_picked;
   logic [STREAMS-1:0]                             credit_ready_kept;
   logic                                           pick;
+  logic [STREAMS-1:0]                             enable;
 
   mtr_port_branch_credit dut (
     .clk(clk),
@@ -55,8 +60,8 @@ module credit_wrap_tb;
   mtr_port_scheduler u_scheduler (
     .clk(clk),
     .rst_n(rst_n),
-    .data_left_picked('1),
-    .data_left_kept('1),
+    .data_left_picked(enable),
+    .data_left_kept(enable),
     .credit_ready_picked(credit_ready_picked),
     .credit_ready_kept(credit_ready_kept),
     .flush_mode_next('0),
@@ -84,10 +89,15 @@ module credit_wrap_tb;
   logic [PORTS-1:0] returned_valid_q;
   logic [PORTS-1:0][STREAM_BITS-1:0] returned_stream_q;
   logic [STREAMS-1:0] pending_q;
+  logic [STREAMS-1:0] enable_q;
+  logic [STREAMS-1:0] underflow_q;
+  int off_cycles [STREAMS];
   int errors = 0;
   int wraps = 0;
   int grants = 0;
-  int starved [STREAMS];
+  int alone_grants = 0;
+  int return_percent = 50;
+  int phase_left = 0;
 
   function automatic int unsigned pick_value();
     int unsigned choice;
@@ -103,13 +113,40 @@ module credit_wrap_tb;
     endcase
   endfunction
 
-  // stimulus, changed after each rising edge
+  // a new phase turns on one stream alone or a random set, and sets how often credits come back
+  task automatic new_phase();
+    int alone;
+    phase_left = $urandom_range(16, 400);
+    case ($urandom_range(0, 2))
+      0: return_percent = 12;
+      1: return_percent = 50;
+      default: return_percent = 88;
+    endcase
+    if ($urandom_range(0, 1) == 1) begin
+      alone = $urandom_range(0, USED - 1);
+      for (int s = 0; s < USED; s++) begin
+        enable[s] = s == alone;
+      end
+    end else begin
+      for (int s = 0; s < USED; s++) begin
+        enable[s] = $urandom_range(0, 1) == 1;
+      end
+    end
+  endtask
+
+  // stimulus, changed after each rising edge: returned credits for any stream, on or off, and a write to a stream
+  // that has been off for three cycles or more
   task automatic drive();
     int s;
+    int tries;
+    if (phase_left == 0) begin
+      new_phase();
+    end
+    phase_left--;
     credit_valid = '0;
     credit_stream = '0;
     for (int b = 0; b < PORTS; b++) begin
-      if ($urandom_range(0, 1) == 1) begin
+      if ($urandom_range(1, 100) <= return_percent) begin
         s = $urandom_range(0, USED - 1);
         credit_valid[b] = fork_mask[s][b];
         credit_stream[b] = downstream[s];
@@ -119,31 +156,37 @@ module credit_wrap_tb;
     cfg_select = '0;
     cfg_branch = '0;
     cfg_value = '0;
-    if ($urandom_range(0, 5) == 0) begin
+    if ($urandom_range(0, 2) == 0) begin
       s = $urandom_range(0, USED - 1);
-      cfg_credit_write = 1;
-      cfg_select[s] = 1;
-      do begin
-        cfg_branch = 3'($urandom_range(0, PORTS - 1));
-      end while (!fork_mask[s][cfg_branch]);
-      cfg_value = CREDIT_BITS'(pick_value());
+      if (!enable[s] && off_cycles[s] >= 3) begin
+        cfg_credit_write = 1;
+        cfg_select[s] = 1;
+        do begin
+          cfg_branch = 3'($urandom_range(0, PORTS - 1));
+        end while (!fork_mask[s][cfg_branch]);
+        cfg_value = CREDIT_BITS'(pick_value());
+      end
     end
   endtask
 
   always @(posedge clk) begin
     if (!rst_n) begin
       for (int s = 0; s < STREAMS; s++) begin
-        starved[s] = 0;
+        off_cycles[s] = 0;
         for (int b = 0; b < PORTS; b++) begin
           model[s][b] = 0;
         end
       end
       returned_valid_q <= '0;
       pending_q <= '0;
+      enable_q <= '0;
+      underflow_q <= '0;
     end else begin
+      logic [STREAMS-1:0] eligible;
+      logic [STREAMS-1:0] underflow;
+      underflow = '0;
       for (int s = 0; s < STREAMS; s++) begin
-        logic enough;
-        enough = fork_mask[s] != '0;
+        eligible[s] = enable_q[s] && !underflow_q[s] && fork_mask[s] != '0;
         for (int b = 0; b < PORTS; b++) begin
           logic written;
           logic taken;
@@ -155,12 +198,13 @@ module credit_wrap_tb;
           written = cfg_credit_write && cfg_select[s] && cfg_branch == 3'(b);
           taken = pending_q[s] && fork_mask[s][b];
           returned = returned_valid_q[b] && fork_mask[s][b] && downstream[s] == returned_stream_q[b];
-          if (fork_mask[s][b] && model[s][b] < 2) begin
-            enough = 0;
+          if (fork_mask[s][b] && model[s][b] <= (taken ? 1 : 0)) begin
+            eligible[s] = 0;
           end
           if (written) begin
             model[s][b] = cfg_value;
           end else if (taken && !returned) begin
+            underflow[s] |= model[s][b] == 0;
             model[s][b] = (model[s][b] + 255) % 256;
           end else if (returned && !taken) begin
             if (model[s][b] == 255) begin
@@ -169,17 +213,25 @@ module credit_wrap_tb;
             model[s][b] = (model[s][b] + 1) % 256;
           end
         end
-        starved[s] = enough && grant == '0 ? starved[s] + 1 : 0;
-        if (starved[s] > 3) begin
-          $error("stream %0d holds two credits or more on every branch and nothing was granted for %0d cycles", s,
-                 starved[s]);
+        if (grant[s] && !enable_q[s]) begin
+          $error("stream %0d granted while it was off", s);
           errors++;
         end
+        off_cycles[s] = enable[s] ? 0 : off_cycles[s] + 1;
+      end
+      if (eligible != '0 && grant == '0) begin
+        $error("streams %b hold a credit on every branch and were on, and nothing was granted", eligible);
+        errors++;
       end
       grants += $countones(grant);
+      if ($countones(enable_q) == 1 && grant != '0) begin
+        alone_grants++;
+      end
       returned_valid_q <= credit_valid;
       returned_stream_q <= credit_stream;
       pending_q <= grant & ~flush_mode;
+      enable_q <= enable;
+      underflow_q <= underflow;
     end
   end
 
@@ -190,6 +242,7 @@ module credit_wrap_tb;
     cfg_select = '0;
     cfg_branch = '0;
     cfg_value = '0;
+    enable = '0;
     repeat (4) @(posedge clk);
     #0.1 rst_n = 1;
     for (int cycle = 0; cycle < CYCLES && errors < 10; cycle++) begin
@@ -197,12 +250,13 @@ module credit_wrap_tb;
       #0.1 drive();
     end
     @(posedge clk);
-    $display("%0d cycles, %0d grants, %0d counters wrapped from 255 to 0 by a returned credit", CYCLES, grants, wraps);
+    $display("%0d cycles, %0d grants (%0d with one stream on), %0d counters wrapped from 255 to 0 by a returned credit",
+             CYCLES, grants, alone_grants, wraps);
     if (wraps < 100) begin
       $error("only %0d wraps from 255 to 0", wraps);
       errors++;
     end
-    if (grants < CYCLES / 4) begin
+    if (grants < CYCLES / 8 || alone_grants < CYCLES / 32) begin
       $error("only %0d grants", grants);
       errors++;
     end
