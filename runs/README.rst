@@ -146,3 +146,6 @@ compares with later runs.
    "129","dodger_mtr","sign-off's lock, design, bench, coverage and mutants checks with the bench of commit a82ae6c","","","","","","","","lines 781 of 781 and branches 269 of 269 covered; mutants 27 of 30 and 19 of 20, the same survivors as run 125: the APB slave's wait after its reset shortened, two clock gates held open, and the configuration master's held write flag loaded outside its capture cycle, none of which breaks the interface specification at the die pins"
    "130","mtr_port","sign-off's bench, coverage and mutants checks with the bench of commit a82ae6c","","","","","","","","mutants 27 of 30 and 19 of 20, the same survivors as run 112: two flags of one branch counter at the wrap from 255, which configuration rule 3 excludes, and the local input's clock gate held open"
    "131","mtr_port, mtr_crossbar, dodger_mtr","make -j4 signoff from a clean checkout at commit 6f0bccf, with the current bench, stopped before its tops' whole runs had ended","+14.8; +20.1; ","","+1.4; +2.3; ","","","","","every layout of A0 and B0 (final.def) identical byte for byte to runs 111, 117, 118 and 126, which runs 112 to 127 signed off; the top's B0 rounds as in run 119; A0 port SIGNOFF PASS (29 checks, power 113.4 mW and IR 0.80% and 0.90% with the bench's keyed tags, from 112.7 mW and 0.79% and 0.86%); B0 port SIGNOFF PASS (30 checks); A0 crossbar SIGNOFF FAIL on record alone: its power rose with the keyed tags to 34.7 mW against the 33.2 mW recorded (2% allowed), 27 checks pass, mutants 29 of 30 and 20 of 20; the figures must be recorded again (SIGNOFF_RECORD=--record); B0 crossbar and A0 top stopped; the first attempt at commit 983b6fe stopped after the crossbar's finish on a missing build/signoff folder"
+   "132","mtr_port, mtr_crossbar, dodger_mtr","make -j4 signoff SIGNOFF_RECORD=--record from a clean checkout at commit 3f0628c on a fresh machine: synthesis, A0 to GDS, B0 by its ECO, the six whole sign-off runs and the project's checks, in 3 hours 36 minutes","+14.8; +20.1; +2.8; B0 +11.2; +1.2","","+1.4; +2.3; +2.5; B0 +1.3; +0.8","","0","","","the release run. A0: port SIGNOFF PASS (28 checks), crossbar SIGNOFF PASS (27 checks, mutants 29 of 30 and 20 of 20), top SIGNOFF OPEN (28 checks pass; IR 5.50% and 4.86% on the tool's row, retried with 1.6d). B0: port SIGNOFF PASS (29 checks), top SIGNOFF OPEN (29 checks pass; IR 5.51% and 4.86%); the crossbar's B0 run was stopped four minutes in by the kernel's out-of-memory killer with four whole runs side by side beside the top's layout (run 133). Every recorded figure but power equal to runs 112 to 127; power with the keyed-tag bench 113.4, 34.7 and 520.2 mW (A0), 113.5, 34.8 and 520.5 mW (B0), recorded. The top's picture identical to the pixel to the committed one. Project checks: all pass but make targets' ir_share (6.31% with sign-off's top figure, a pending row), so make signoff ended with an error. final.def MD5: A0 port 9a7554a2, crossbar 45db8067, top 6d87bdd0; B0 port fd61afac, crossbar da736c80, top b96e714a"
+   "133","mtr_crossbar","whole B0 sign-off on run 132's B0 layout, made again by hand with make's own command and --record","+21.0","","+3.0","","","15,400","","SIGNOFF PASS: 28 checks pass; 108 cells added and 830 resized (1.08%), 387 moved (0.44%), every frozen item unchanged, IR 0.40% and 0.42%, worst transition 76.1 ps, mutants 29 of 30 and 20 of 20, power 34.8 mW; it ended before the top's B0 run started, whose levels check read it. make signoff now starts each partition's B0 run after its A0 run (commit 363fbe6)"
+   "134","mtr_port (RTL)","make credit-wrap: the port input's branch counters and read scheduler alone, outside configuration rule 3 (commits ce2f7dd to be32709)","","","","","","","","passes on the RTL: 40,000 cycles, 3,088 wraps from 255 to 0, 10,220 grants (5,364 with one stream on); rejects its five bad inputs, among them the exact changes of sign-off's surviving port mutants 2 and 18 (run 132). Mutant 2 is the flag of a returned credit read as 0, which costs a cycle of eligibility within the rules, not a wrap as the rows of runs 112 and 130 put it; the first version of the bench, with every stream always on, missed both"

@@ -9,7 +9,7 @@ dodger_mtr,exceptions,18
 dodger_mtr,hold_slack_ns,0.002517
 dodger_mtr,max_delays_ns,0.68
 dodger_mtr,period_ns,0.68
-dodger_mtr,power_mw,514.75
+dodger_mtr,power_mw,520.193
 dodger_mtr,setup_slack_ns,0.002778
 dodger_mtr,synth_cells,10275
 dodger_mtr,timed_endpoints,34173
@@ -26,7 +26,7 @@ dodger_mtr_b0,exceptions,18
 dodger_mtr_b0,hold_slack_ns,0.000787
 dodger_mtr_b0,max_delays_ns,0.68
 dodger_mtr_b0,period_ns,0.68
-dodger_mtr_b0,power_mw,515.025
+dodger_mtr_b0,power_mw,520.482
 dodger_mtr_b0,setup_slack_ns,0.001166
 dodger_mtr_b0,synth_cells,10275
 dodger_mtr_b0,timed_endpoints,34173
@@ -40,7 +40,7 @@ mtr_crossbar,excepted_endpoints,64
 mtr_crossbar,exceptions,6
 mtr_crossbar,hold_slack_ns,0.002251
 mtr_crossbar,period_ns,0.68
-mtr_crossbar,power_mw,33.2398
+mtr_crossbar,power_mw,34.7078
 mtr_crossbar,setup_slack_ns,0.02007
 mtr_crossbar,synth_cells,58204
 mtr_crossbar,timed_endpoints,86848
@@ -56,7 +56,7 @@ mtr_crossbar_b0,excepted_endpoints,64
 mtr_crossbar_b0,exceptions,6
 mtr_crossbar_b0,hold_slack_ns,0.002991
 mtr_crossbar_b0,period_ns,0.68
-mtr_crossbar_b0,power_mw,33.2948
+mtr_crossbar_b0,power_mw,34.7659
 mtr_crossbar_b0,setup_slack_ns,0.020995
 mtr_crossbar_b0,synth_cells,58204
 mtr_crossbar_b0,timed_endpoints,86848
@@ -70,7 +70,7 @@ mtr_port,excepted_endpoints,32
 mtr_port,exceptions,6
 mtr_port,hold_slack_ns,0.001393
 mtr_port,period_ns,0.68
-mtr_port,power_mw,112.691
+mtr_port,power_mw,113.403
 mtr_port,setup_slack_ns,0.014787
 mtr_port,synth_cells,49275
 mtr_port,timed_endpoints,34714
@@ -86,7 +86,7 @@ mtr_port_b0,excepted_endpoints,32
 mtr_port_b0,exceptions,6
 mtr_port_b0,hold_slack_ns,0.001286
 mtr_port_b0,period_ns,0.68
-mtr_port_b0,power_mw,112.768
+mtr_port_b0,power_mw,113.483
 mtr_port_b0,setup_slack_ns,0.011157
 mtr_port_b0,synth_cells,49275
 mtr_port_b0,timed_endpoints,34714

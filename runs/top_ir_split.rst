@@ -138,3 +138,23 @@ top + port, VDD  6.26%                        2.39%                          6.2
 
 The top's whole runs alone on the machine, A0's (run 125) and B0's (run 127), read the same 5.47% and 4.83% at
 ``u_port_west`` with version 1.6d, and each ends SIGNOFF OPEN on these rows alone.
+
+Run 132
+-------
+
+The release run (run 132, a clean checkout's ``make signoff`` on a fresh machine) tried the rows again with the same
+version 1.6d, on layouts that repeat runs 111 and 119 in every recorded figure. The bench's keyed tags (commit
+a82ae6c) toggle more data bits, so that the port draws 113.4 mW instead of 112.7 mW, and the figures rise with it:
+
+============================================== ============================ ============================
+figure                                         run 125 (A0) and 127 (B0)    run 132, A0 and B0
+============================================== ============================ ============================
+port power at TT                               112.7 mW                     113.4 mW
+sign-off's drop at the top, VDD / VSS          5.47% / 4.83%                5.50% / 4.86% (A0), 5.51% / 4.86% (B0)
+the port's M6 pin in it (share, VDD)           4.07 points                  4.10 points
+vias, M7, M8 and M9 in it (share, VDD)         1.40 points                  1.40 points
+own check with the current spread, VDD / VSS   1.66% / 1.42%                1.67% / 1.43%
+top and port added, VDD, sign-off / own check  6.26% / 2.45%                6.31% / 2.47%
+============================================== ============================ ============================
+
+Each top run ends SIGNOFF OPEN on these rows alone, whose figures the pending list now gives from run 132.
