@@ -8,11 +8,12 @@ of its quad), an APB3 slave, the scan ports and one supply. It runs at 1.47 GHz
 (680 ps) at SS, 0.63 V, 100 C. Its ports and registers are specified in the
 interface specification, and its design in the specification.
 
-Two revisions are handed over. A0 is the routed layout of run 111, with the
-sign-off runs 112 (``mtr_port``), 120 (``mtr_crossbar``) and 125 (the top). B0 is
-a hold and transition ECO on A0's layouts, built as runs 117 to 119, with the
-sign-off runs 121, 122 and 127. B0 keeps A0's outline, pins, macros and clock trees, so a chip
-floorplan made for A0 takes B0 unchanged.
+Two revisions are handed over, both built by run 132, one ``make signoff`` from
+a clean checkout, which also ran every level's whole sign-off (the crossbar's B0
+run again as run 133). A0 is the routed layout, the same in every recorded
+figure as that of run 111. B0 is a hold and transition ECO on A0's layouts, the
+same as runs 117 to 119. B0 keeps A0's outline, pins, macros and clock trees, so
+a chip floorplan made for A0 takes B0 unchanged.
 
 Views
 =====
@@ -121,9 +122,9 @@ facing its partner pin on the partition. The other turns a corner of the edge
 band and lies within 37 um of a die corner. The APB port, both clocks and resets
 and the scan pins stand at the middle of the west edge. Positions along the
 north and south edges are measured from the west edge, and along the east and
-west edges from the south edge. The table is read from the routed DEF of run 111.
-B0's pins are A0's, which sign-off's frozen check confirms at every level (runs
-121, 122 and 127).
+west edges from the south edge. The table is read from the routed DEF of run 111,
+whose pins run 132 repeats. B0's pins are A0's, which sign-off's frozen check
+confirms at every level (runs 132 and 133).
 
 .. list-table::
    :header-rows: 1
@@ -303,29 +304,29 @@ activity.
      - Share
      - Source
    * - ``mtr_port``, each copy
-     - 112.7 mW
-     - 0.79%
-     - 0.86%
+     - 113.4 mW
+     - 0.80%
+     - 0.90%
      - 1%
-     - run 112
+     - run 132
    * - ``mtr_crossbar``
-     - 33.2 mW
+     - 34.7 mW
      - 0.39%
-     - 0.37%
+     - 0.38%
      - 1%
-     - run 120
+     - run 132
    * - top, at sign-off
-     - 514.7 mW for the die
-     - 5.47% (open, the tool's row)
-     - 4.83%
+     - 520.2 mW for the die
+     - 5.50% (open, the tool's row)
+     - 4.86%
      - 2%
-     - run 125
+     - run 132
    * - top, partitions spread over their pins
      -
-     - 1.66%
-     - 1.42%
+     - 1.67%
+     - 1.43%
      - 2%
-     - ``make top-ir`` on run 111
+     - ``make top-ir`` in run 132
 
 Clocks
 ======
@@ -364,7 +365,7 @@ the top's registers (run 114, A0). The port budgets count from that register's
 clock. B0's reference registers are others, with arrivals within 0.1 ps of A0's:
 420.5 ps at SS, 322.9 ps at TT and 267.2 ps at FF (sign-off's timing checks on
 the last round of run 119). The layout flow's figures for ``core_clk`` on its
-own extraction, without derates, are below (run 111, ``make targets``).
+own extraction, without derates, are below (runs 111 and 132, ``make targets``).
 
 .. list-table::
    :header-rows: 1
@@ -512,7 +513,7 @@ one clock and one edge of the clock. Each flop feeds the next from its inverted
 output, so a chain with an odd number of flops delivers its input inverted. The
 12 synchronizer flops of the top are in no chain, and the SRAM macros have no
 test logic of their own. The table gives the chains of the routed netlists of
-run 111, as ``make scan-sim`` traced and shifted them.
+runs 111 and 132, as ``make scan-sim`` traced and shifted them.
 
 .. list-table::
    :header-rows: 1
@@ -609,7 +610,7 @@ plan. The figures are sign-off's, from the runs named.
      - 20 ps
    * - Outline, pins, macros, clock trees
      - run 111
-     - A0's, unchanged (frozen check, runs 121, 122 and 127)
+     - A0's, unchanged (frozen check, runs 132 and 133)
    * - Logic
      - equivalent to the RTL
      - equivalent to the RTL
@@ -633,15 +634,15 @@ plan. The figures are sign-off's, from the runs named.
      - port 96.2 ps, crossbar 96.9 ps, top 94.0 ps
      - port 79.1 ps, crossbar 76.1 ps, top 77.0 ps
    * - Sign-off verdict
-     - port PASS (run 112), crossbar PASS (run 120), top OPEN on IR drop
-       alone, the tool's row (run 125)
-     - port PASS (run 121), crossbar PASS (run 122), top OPEN on IR drop
-       alone, the tool's row (run 127)
+     - port PASS, crossbar PASS, top OPEN on IR drop alone, the tool's row,
+       so the top is not signed off (run 132)
+     - port PASS (run 132), crossbar PASS (run 133), top OPEN on IR drop
+       alone, the tool's row, so the top is not signed off (run 132)
 
-The A0 figures are from runs 112, 120 and 125, the B0 figures from runs 121,
-122 and 127. Hold uncertainty and transition are the only constraint changes,
-and both come from ``constraints/b0.sdc``, read after each mode's own
-constraints.
+The figures are from run 132, and from run 133 for B0's crossbar; each equals
+that of the earlier runs 112 to 127 on the same layouts. Hold uncertainty and
+transition are the only constraint changes, and both come from
+``constraints/b0.sdc``, read after each mode's own constraints.
 
 Open items
 ==========
@@ -649,7 +650,8 @@ Open items
 The pending list of sign-off holds three rows, all on the top's static IR
 drop, and no other check is open at any level of either revision. Both
 partitions of both revisions are SIGNOFF PASS, and the top of each revision is
-SIGNOFF OPEN on its IR drop alone (runs 125 and 127). Pin names are the die's.
+SIGNOFF OPEN on its IR drop alone (run 132), so it is not signed off. Pin names
+are the die's.
 
 .. list-table::
    :header-rows: 1
@@ -662,14 +664,15 @@ SIGNOFF OPEN on its IR drop alone (runs 125 and 127). Pin names are the die's.
      - Source
    * - Top IR drop at sign-off
      - both
-     - 5.47% on ``VDD`` and 4.83% on ``VSS`` at ``u_port_west``, against
-       the top's 2%; 6.26% with the port's 0.79%, against 3%
-     - The analysis draws each port's 112.7 mW at the middle of each of its
-       18 M6 supply straps, one column across the port: 4.07 of the 5.47
+     - 5.50% on ``VDD`` and 4.86% on ``VSS`` at ``u_port_west`` (B0 5.51%
+       and 4.86%), against the top's 2%; 6.31% with the port's 0.80%,
+       against 3%
+     - The analysis draws each port's 113.4 mW at the middle of each of its
+       18 M6 supply straps, one column across the port: 4.10 of the 5.50
        points lie in the port's own M6 pin. The project's check with the
-       current drawn along the pins reads 1.66% and 1.42%, and 2.45% and
-       2.28% with the port.
-     - runs 125 and 127, ``make top-ir``, ``make ir-path``
+       current drawn along the pins reads 1.67% and 1.43%, and 2.47% and
+       2.33% with the port.
+     - run 132, ``make top-ir``, ``make ir-path``
    * - Hold buffers of the top's own cells
      - A0
      - 11.57% of the top's own cell area; 2.01% over the chip, against
@@ -678,12 +681,12 @@ SIGNOFF OPEN on its IR drop alone (runs 125 and 127). Pin names are the die's.
        derated insertion delay, and the top's own cells are mostly edge
        registers. The requirement counts the design's cell area, all
        levels together.
-     - run 111, ``make targets``
+     - runs 111 and 132, ``make targets``
    * - Hold buffers of the top's own cells
      - B0
      - 11.58% of the top's own cell area; 2.05% over the chip
      - As in A0.
-     - runs 117 to 119, ``make targets-b0``
+     - runs 117 to 119 and 132, ``make targets-b0``
    * - Narrowest die-input windows
      - B0
      - setup +1.2 ps and hold +0.8 ps at the die inputs, the top's
@@ -691,7 +694,7 @@ SIGNOFF OPEN on its IR drop alone (runs 125 and 127). Pin names are the die's.
      - B0's 4 ps of extra hold uncertainty narrows the window between the
        input delay at SS and hold at FF, and the capture registers' clocks
        are frozen.
-     - run 127
+     - run 132
    * - SRAM timing
      - both
      - every path through an SRAM
