@@ -69,8 +69,8 @@ set_output_delay {*}$apb -max 20 [get_ports {scan_out[103]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[103]}]
 
 # request and acknowledge cross through two-flop synchronizers, and the address, data and response that they qualify
-# stay held until the other side answers. one core period bounds every crossing so that held data settles before its
-# strobe, and hold is not checked because the two clocks have no phase relation.
+# stay held until the other side has taken them, across a core reset too. one core period bounds every crossing so
+# that held data settles before its strobe, and hold is not checked because the two clocks have no phase relation.
 set_max_delay 680 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 set_max_delay 680 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]

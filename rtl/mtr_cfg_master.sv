@@ -60,6 +60,9 @@ module mtr_cfg_master
   logic [CFG_SLOT_BITS-1:0]            slot;
   logic [CFG_WORD_BITS-1:0]            word;
   logic [1:0]                          edge_index;
+  logic                                given;
+  logic                                answer;
+  logic                                refuse;
 
   // owner decode
   assign slot = command_address[CFG_WORD_BITS +: CFG_SLOT_BITS];
@@ -138,14 +141,29 @@ module mtr_cfg_master
     end
   end
 
-  // A request still high when reset ends was cut by the reset. It is answered with an error and not run again.
+  // The request now high has had its acknowledge. Not reset: a core reset clears acknowledge, but the APB side can
+  // still complete on the acknowledge inside its synchronizer, and then loads the response.
   always_ff @(posedge clk) begin
-    if (!ready) begin
-      response_error <= 1'b1;
-      response_rdata <= '0;
-    end else if (answered) begin
+    if (!request) begin
+      given <= 1'b0;
+    end else if (acknowledge) begin
+      given <= 1'b1;
+    end
+  end
+
+  // The response changes only at the edge at which acknowledge rises for a request that has had none, so it stays
+  // unchanged until the APB side has taken it, across a core reset too. A request still high when reset ends is
+  // acknowledged again: with the answer that it already had, or, if it had none, with an error, and it is not run.
+  assign answer = rst_n && state == WAIT && answered;
+  assign refuse = rst_n && state == RECOVER && request && !given;
+
+  always_ff @(posedge clk) begin
+    if (answer) begin
       response_error <= answer_error;
       response_rdata <= answer_rdata;
+    end else if (refuse) begin
+      response_error <= 1'b1;
+      response_rdata <= '0;
     end
   end
 

@@ -90,6 +90,7 @@ module mtr_port
   logic [1:0][STREAMS-1:0][COUNT_BITS-1:0]            occupancy;
   logic [1:0][STREAMS-1:0][COUNT_BITS-1:0]            unread;
   logic [1:0][STREAMS-1:0][PORTS-1:0][CREDIT_BITS-1:0] branch_credit;
+  logic [1:0][STREAMS-1:0]                            credit_pending;
   logic [1:0]                                         port_enable;
   logic [1:0]                                         busy;
   logic [1:0][31:0]                                   dropped;
@@ -155,6 +156,7 @@ module mtr_port
     .occupancy(occupancy[0]),
     .unread(unread[0]),
     .branch_credit(branch_credit[0]),
+    .credit_pending(credit_pending[0]),
     .port_enable(port_enable[0]),
     .busy(busy[0]),
     .dropped(dropped[0]),
@@ -199,6 +201,7 @@ module mtr_port
     .occupancy(occupancy[1]),
     .unread(unread[1]),
     .branch_credit(branch_credit[1]),
+    .credit_pending(credit_pending[1]),
     .port_enable(port_enable[1]),
     .busy(busy[1]),
     .dropped(dropped[1]),
@@ -225,6 +228,7 @@ module mtr_port
     .occupancy(occupancy),
     .unread(unread),
     .branch_credit(branch_credit),
+    .credit_pending(credit_pending),
     .port_enable(port_enable),
     .busy(busy),
     .dropped(dropped),

@@ -14,6 +14,7 @@ module mtr_port_branch_credit
   input  logic [2:0]                                     cfg_branch,
   input  logic [CREDIT_BITS-1:0]                         cfg_value,
   output logic [STREAMS-1:0][PORTS-1:0][CREDIT_BITS-1:0] branch_credit,
+  output logic [STREAMS-1:0]                             credit_pending,
   output logic [STREAMS-1:0]                             credit_ready_picked,
   output logic [STREAMS-1:0]                             credit_ready_kept
 );
@@ -44,7 +45,8 @@ module mtr_port_branch_credit
   end
 
   // A pick takes its credits one cycle later, so that the grant only loads this flag. The ready
-  // candidates below count the pending credit, so eligibility sees the pick at once.
+  // candidates below count the pending credit, so eligibility sees the pick at once, and so does the
+  // configuration read, which takes the counter less this flag on each branch of the fork.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= '0;
@@ -52,6 +54,8 @@ module mtr_port_branch_credit
       pending <= grant & ~flush_mode;
     end
   end
+
+  assign credit_pending = pending;
 
   // returned credits match every stream of that output and downstream stream, enabled or not
   always_comb begin

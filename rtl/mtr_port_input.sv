@@ -39,6 +39,7 @@ module mtr_port_input
   output logic [STREAMS-1:0][COUNT_BITS-1:0]           occupancy,
   output logic [STREAMS-1:0][COUNT_BITS-1:0]           unread,
   output logic [STREAMS-1:0][PORTS-1:0][CREDIT_BITS-1:0] branch_credit,
+  output logic [STREAMS-1:0]                             credit_pending,
   output logic                                         port_enable,
   output logic                                         busy,
   output logic [31:0]                                  dropped,
@@ -169,6 +170,7 @@ module mtr_port_input
     .cfg_branch(cfg_branch),
     .cfg_value(cfg_wdata[CREDIT_BITS-1:0]),
     .branch_credit(branch_credit),
+    .credit_pending(credit_pending),
     .credit_ready_picked(credit_ready_picked),
     .credit_ready_kept(credit_ready_kept)
   );
