@@ -66,7 +66,7 @@ module mtr_port_config
   logic [COUNT_BITS-1:0]       gather_occupancy;
   logic [COUNT_BITS-1:0]       gather_unread;
   logic [PORTS-1:0][CREDIT_BITS-1:0] gather_credit;
-  logic [PORTS-1:0]            gather_taken;
+  logic                        gather_pending;
 
   logic                        field_valid;
   logic                        field_write;
@@ -85,7 +85,7 @@ module mtr_port_config
   logic [COUNT_BITS-1:0]       field_occupancy;
   logic [COUNT_BITS-1:0]       field_unread;
   logic [PORTS-1:0][CREDIT_BITS-1:0] field_credits;
-  logic [PORTS-1:0]            field_taken;
+  logic                        field_pending;
   logic [CREDIT_BITS-1:0]      field_credit;
   logic                        field_port_enable;
   logic                        field_busy;
@@ -166,7 +166,7 @@ module mtr_port_config
     gather_occupancy = '0;
     gather_unread = '0;
     gather_credit = '0;
-    gather_taken = '0;
+    gather_pending = 1'b0;
     for (int input_index = 0; input_index < 2; input_index++) begin
       for (int stream = 0; stream < STREAMS; stream++) begin
         if (decode_select[input_index][stream]) begin
@@ -179,7 +179,7 @@ module mtr_port_config
           gather_occupancy = gather_occupancy | occupancy[input_index][stream];
           gather_unread = gather_unread | unread[input_index][stream];
           gather_credit = gather_credit | branch_credit[input_index][stream];
-          gather_taken = gather_taken | (fork_mask[input_index][stream] & {PORTS{credit_pending[input_index][stream]}});
+          gather_pending = gather_pending | credit_pending[input_index][stream];
         end
       end
     end
@@ -211,7 +211,7 @@ module mtr_port_config
       field_occupancy <= gather_occupancy;
       field_unread <= gather_unread;
       field_credits <= gather_credit;
-      field_taken <= gather_taken;
+      field_pending <= gather_pending;
       field_port_enable <= port_enable[decode_input];
       field_busy <= busy[decode_input];
       field_dropped <= dropped[decode_input];
@@ -231,9 +231,10 @@ module mtr_port_config
   assign word_overflowed = field_port && field_word == CFG_WORD_BITS'(WORD_OVERFLOWED);
   assign word_accepted = field_port && field_word == CFG_WORD_BITS'(WORD_ACCEPTED);
 
-  // a pick takes its credit from the counter one edge after its grant, so the value at the gather edge is the
-  // counter less that pending credit, which the counter then holds at least
-  assign field_credit = field_credits[field_word[2:0]] - CREDIT_BITS'(field_taken[field_word[2:0]]);
+  // A pick takes its credits one edge after its grant, so the value at the gather edge is the counter less the
+  // pending credit on each branch of the fork. Such a counter is at least 1.
+  assign field_credit = field_credits[field_word[2:0]]
+                        - CREDIT_BITS'(field_pending && field_mask[field_word[2:0]]);
 
   // write rules
   assign empty = field_occupancy == '0;
