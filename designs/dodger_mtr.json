@@ -75,7 +75,9 @@
       "+test=review",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=reset_answer",
+      "+test=credit_reads"
     ]
   },
   "spec": "doc/specification.rst",

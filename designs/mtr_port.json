@@ -63,7 +63,9 @@
       "+test=review",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=reset_answer",
+      "+test=credit_reads"
     ],
     "instance": "dut.u_port_north"
   },

@@ -8,6 +8,7 @@ module dodger_mtr_tb;
   localparam int IDS = 1 << STREAM_BITS;
   localparam int QUIET_CYCLES = 48;
   localparam int RESET_WINDOW = 30;
+  localparam int RESET_ANSWER_STEPS = 420;
   localparam int CREDIT_TO_OUTPUT = 12;
   localparam int BRANCH_REGION = 3;
   localparam int ENDLESS = 1000000;
@@ -253,6 +254,17 @@ module dodger_mtr_tb;
   int wake_output = -1;
   longint wake_credit [IDS][$];
 
+  // A receiver with a fixed delay returns each credit that many cycles after the copy's pin cycle. The probe
+  // keeps the spec pipeline's edges of one counter: a pick six cycles before its flit's pin cycle, a returned
+  // credit five cycles after its pin cycle.
+  int receive_delay [PORTS];
+  longint receive_due [PORTS][$];
+  int receive_due_stream [PORTS][$];
+  int probe_output = -1;
+  int probe_stream = 0;
+  longint probe_picks [$];
+  longint probe_returns [$];
+
   // streams of one input in the order their flits reach the pins
   int order_input = -1;
   int order_seen [$];
@@ -394,6 +406,9 @@ module dodger_mtr_tb;
         d = out_stream[o];
         tag = flit_tag(out_data[o]);
         model.deliver(o, out_data[o], out_stream[o], out_last[o], cycle - 1);
+        if (o == probe_output && d == probe_stream) begin
+          probe_picks.push_back(cycle - 1 - 6);
+        end
         if (o == wake_output) begin
           check_wake(o, d);
         end
@@ -447,6 +462,10 @@ module dodger_mtr_tb;
       return;
     end
     receive_fill[o][d]++;
+    if (receive_delay[o] > 0) begin
+      receive_due[o].push_back(cycle - 1 + receive_delay[o]);
+      receive_due_stream[o].push_back(d);
+    end
     if (receive_size[o][d] == 0) begin
       fail($sformatf("output %0d: flit for downstream stream %0d, which has no region", o, d));
     end else if (receive_fill[o][d] > receive_size[o][d] && receive_drop[o][d]) begin
@@ -535,6 +554,15 @@ module dodger_mtr_tb;
         credit_stream_next[o] = STREAM_BITS'(released);
         wake_credit[released].push_back(cycle);
         quiet = 0;
+      end else if (receive_delay[o] > 0) begin
+        if (receive_due[o].size() > 0 && receive_due[o][0] <= cycle) begin
+          int d = receive_due_stream[o].pop_front();
+          void'(receive_due[o].pop_front());
+          receive_fill[o][d]--;
+          credit_next[o] = 1;
+          credit_stream_next[o] = STREAM_BITS'(d);
+          quiet = 0;
+        end
       end else if (!receive_stall_all[o] && count > 0 && random_percent(receive_rate[o])) begin
         for (int k = 0; k < count; k++) begin
           int index = (receive_next[o] + k) % count;
@@ -624,6 +652,9 @@ module dodger_mtr_tb;
       credit_stream_pin[p] = credit.stream;
       if (credit.valid) begin
         model.downstream_credit(p, credit.stream);
+        if (p == probe_output && credit.stream == probe_stream) begin
+          probe_returns.push_back(cycle + 5);
+        end
       end
       if (flit_pin[p].valid) begin
         ingress_result result;
@@ -2476,6 +2507,166 @@ module dodger_mtr_tb;
     check_counters();
   endtask
 
+  // A core reset falls while the acknowledge of a read crosses, swept across the slave's loading edge. The read
+  // takes 0x00000001 (STATUS of an empty stream) or pslverr with 0. The slave loads pready, pslverr and prdata one
+  // apb_pclk edge before the master sees them, and a read loaded before core_rst_n rises completed on the
+  // acknowledge given before the reset, so it must carry that answer.
+  task automatic test_reset_answer();
+    logic [15:0] address;
+    realtime setup;
+    realtime span;
+    realtime fall;
+    realtime rise;
+    realtime loaded_at;
+    int finished_first = 0;
+    int during = 0;
+    int after_answered = 0;
+    int after_refused = 0;
+    address = stream_address(0, 0, WORD_STATUS);
+
+    // an undisturbed read gives the span from the setup cycle to the loading edge
+    start_background_access(0, address, '0);
+    wait (apb_phase == 1);
+    setup = $realtime;
+    wait (background_done);
+    span = $realtime - setup;
+
+    for (int step = 0; step < RESET_ANSWER_STEPS; step++) begin
+      realtime offset;
+      offset = span - 40.0 + step * 0.1;
+      start_background_access(0, address, '0);
+      wait (apb_phase == 1);
+      setup = $realtime;
+      loaded_at = 0;
+      fork
+        begin
+          #(offset);
+          fall = $realtime;
+          core_rst_n = 0;
+          model.core_reset();
+          #(16 * core_period);
+          core_rst_n = 1;
+          rise = $realtime;
+        end
+        begin
+          wait (background_done);
+          loaded_at = $realtime - 10.0;
+        end
+      join
+      if (background_aborted) begin
+        fail($sformatf("step %0d: read aborted", step));
+      end else if (loaded_at < fall) begin
+        finished_first++;
+        if (background_error || background_data !== 32'h1) begin
+          fail($sformatf("step %0d: read loaded before the reset with pslverr %b, %h", step, background_error,
+                         background_data));
+        end
+      end else if (loaded_at <= rise) begin
+        during++;
+        if (background_error || background_data !== 32'h1) begin
+          fail($sformatf("step %0d: read answered before the reset, loaded %.3f ns after the fall with pslverr %b, %h",
+                         step, loaded_at - fall, background_error, background_data));
+        end
+      end else if (!background_error && background_data === 32'h1) begin
+        after_answered++;
+      end else if (background_error && background_data === 32'h0) begin
+        after_refused++;
+      end else begin
+        fail($sformatf("step %0d: read loaded after the reset with pslverr %b and %h", step, background_error,
+                       background_data));
+      end
+      wait_cycles(RESET_WINDOW);
+      model.end_reset_window();
+      wait_core_ready();
+    end
+    $display("reset_answer: %0d steps, read loaded before the fall %0d, during the reset %0d, after it with the answer %0d, with pslverr %0d",
+             RESET_ANSWER_STEPS, finished_first, during, after_answered, after_refused);
+    if (during == 0 || after_refused == 0) begin
+      fail("reset_answer: the sweep missed the loading edge");
+    end
+  endtask
+
+  // CREDIT b of one stream read back to back while picks and returned credits meet on the counter. Each read
+  // must give the counter at one edge of the access, by the spec pipeline's edges of the flits and credits at
+  // the pins.
+  task automatic credit_reads(int loaded, int delay, int reads);
+    localparam int I = 3;
+    localparam int S = 10;
+    localparam int B = 0;
+    localparam int D = 12;
+    longint first [$];
+    longint last [$];
+    int values [$];
+    int seen [int];
+    int picked = 0;
+    int returned = 0;
+    logic [31:0] data;
+
+    open_stream(I, S, 8'(1 << B), 0, 32, D, loaded);
+    probe_picks.delete();
+    probe_returns.delete();
+    probe_output = B;
+    probe_stream = D;
+    receive_delay[B] = delay;
+    send(I, S, ENDLESS);
+    wait_cycles(100);
+    for (int k = 0; k < reads; k++) begin
+      first.push_back(cycle);
+      poll_register(stream_address(I, S, WORD_CREDIT + B), data);
+      last.push_back(cycle);
+      values.push_back(int'(data));
+    end
+    stop_senders();
+    wait_cycles(40);
+    probe_output = -1;
+
+    for (int k = 0; k < reads; k++) begin
+      bit found = 0;
+      int low = 256;
+      int high = -1;
+      for (longint e = first[k]; e <= last[k]; e++) begin
+        int counter;
+        while (picked < probe_picks.size() && probe_picks[picked] <= e) begin
+          picked++;
+        end
+        while (returned < probe_returns.size() && probe_returns[returned] <= e) begin
+          returned++;
+        end
+        counter = loaded - picked + returned;
+        low = counter < low ? counter : low;
+        high = counter > high ? counter : high;
+        if (counter == values[k]) begin
+          found = 1;
+        end
+      end
+      seen[values[k]] = 1;
+      if (!found) begin
+        fail($sformatf("CREDIT %0d of stream %0d of input %0d loaded with %0d, receiver delay %0d: read %0d gave %0d, counter %0d to %0d over the access",
+                       B, S, I, loaded, delay, k, values[k], low, high));
+      end
+    end
+    $display("credit_reads: loaded %0d, receiver delay %0d, %0d reads, %0d picks and %0d returned credits, %0d values seen",
+             loaded, delay, reads, probe_picks.size(), probe_returns.size(), seen.num());
+
+    while (receive_due[B].size() > 0) begin
+      wait_cycles(1);
+    end
+    receive_delay[B] = 0;
+    drain();
+    check_stream(I, S);
+    close_stream(I, S);
+  endtask
+
+  task automatic test_credit_reads();
+    enable_ports();
+    receivers_free();
+    credit_reads(2, 2, 200);
+    credit_reads(3, 1, 100);
+    credit_reads(2, 4, 100);
+    credit_reads(3, 3, 100);
+    credit_reads(1, 2, 100);
+  endtask
+
   task automatic finish_run();
     int total;
     total = errors + model.errors;
@@ -2524,6 +2715,7 @@ module dodger_mtr_tb;
       receive_next[p] = 0;
       inject_left[p] = 0;
       inject_stream[p] = 0;
+      receive_delay[p] = 0;
       in_data[p] = '0;
       in_stream[p] = '0;
       out_credit_stream[p] = '0;
@@ -2579,6 +2771,8 @@ module dodger_mtr_tb;
       "random": test_random();
       "sweep": test_sweep();
       "link_reset": test_link_reset();
+      "reset_answer": test_reset_answer();
+      "credit_reads": test_credit_reads();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
