@@ -248,8 +248,9 @@ in the round-robin order given under "Where requests meet".
 Latencies
 ---------
 
-The figures below hold when no other flit competes for the same outputs and
-all branches have credit.
+The figures below hold when no other flit competes for the same outputs, no
+earlier flit of the same input waits for an output, and all branches have
+credit.
 
 .. list-table::
    :header-rows: 1
