@@ -446,7 +446,8 @@ Slot 63 of input p.
      - ``PORT_STATUS``
      - ro
      - ``[0]`` busy: a stream of input p has nonzero occupancy, or a flit is in
-       the input's ingress or read pipeline.
+       the input's ingress or read pipeline, including a flit that is then
+       dropped, until it is judged.
    * - 2
      - ``0x1F88``
      - ``DROPPED``
