@@ -329,12 +329,17 @@ APB3 slave
 
 The slave serves one access at a time. It adds wait states (``apb_pready`` at 0
 in the access phase) while the access crosses into the core domain and back.
-With the core domain ready, no reset in between and ``core_clk`` at its 680 ps
-period, an access completes within 16 ``apb_pclk`` cycles of its setup phase.
-The crossing costs core cycles as well, so with ``core_clk`` as slow as
-``apb_pclk`` an access takes up to 22 ``apb_pclk`` cycles (19 without a
-preceding APB reset). ``apb_pslverr`` is valid in the cycle
-in which ``apb_pready`` is 1. An access that ends with ``apb_pslverr`` changes
+An access is counted in ``apb_pclk`` cycles from its setup cycle to the cycle in
+which ``apb_pready`` is 1, both included, so an access without wait states
+takes 2 cycles. With the core domain ready and no reset in between, an access
+takes at most 16 cycles with ``core_clk`` at its 680 ps period. The crossing
+costs core cycles as well, so at any ``core_clk`` period up to that of
+``apb_pclk`` an access takes at most 22 cycles. At those periods the first
+access after an APB reset takes at most 24 cycles, or 30 if the reset cut an
+access, counted from the later of its setup cycle and the first cycle after
+``apb_presetn`` rises. The specification derives these bounds in section
+Configuration path. ``apb_pslverr`` is valid in the cycle in which
+``apb_pready`` is 1. An access that ends with ``apb_pslverr`` changes
 no register, and a failed read returns 0. Writes carry all 32 bits. Reads have
 no side effects.
 

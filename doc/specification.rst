@@ -341,6 +341,35 @@ these are registered at both ends. Address bit 13 (input number divided by 4)
 tells a port partition whether the access is for its array input (0) or its
 local input (1).
 
+The length of an access follows from these stages. Each crossing is sampled at
+the first edge of the receiving clock that comes at least its delay (up to 680
+ps) after the sending edge. The slave raises the request at the end of the
+setup cycle, and the master starts at the third ``core_clk`` edge after the
+request has crossed. A port partition's answer raises acknowledge ten edges
+later (the crossbar's nine), and the slave completes the access at the third
+``apb_pclk`` edge after acknowledge has crossed. With ``core_clk`` as slow as
+``apb_pclk``, the cycle with ``apb_pready`` at 1 therefore begins 15 edges after
+the request rises, or 16 when the edges of the two clocks come within a
+crossing delay of each other, so an access takes 17 or 18 cycles. The master
+drops busy and acknowledge at the third ``core_clk`` edge after the request
+falls, and the slave raises no new request until both have crossed back. An
+access that follows another with ``apb_psel`` held high therefore waits 3 more
+cycles, or 4 with close edges, which gives at most 22. A faster ``core_clk``
+only shortens these figures.
+
+After an APB reset the slave leaves reset on the second or third edge after
+``apb_presetn`` rises and then waits four edges (``SETTLE_CYCLES``), so that the
+busy flag of a request cut by the reset has crossed back while ``core_clk`` is
+at least as fast as ``apb_pclk``. An access held over the reset is therefore
+raised by the eighth edge after the rise and takes at most 24 cycles. A cut
+request is high for one cycle at least, and the core domain can take it up to
+680 ps after it falls. Its busy flag then falls 13 ``core_clk`` edges later,
+and the next request is raised at the third ``apb_pclk`` edge after that, at
+most 17 edges after the cut request rose. The reset can begin up to 680 ps
+before that rise and last only four cycles, so the first cycle after it begins
+4 edges after the rise at the earliest. The first access after such a reset
+therefore takes at most 17 - 4 + 16 + 1 = 30 cycles.
+
 Restarting a stream
 -------------------
 
