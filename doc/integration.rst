@@ -423,8 +423,9 @@ below.
        ``apb_pclk`` after ``apb_presetn`` rises. The core domain is ready on the
        3rd to 16th rising edge of ``core_clk`` after ``core_rst_n`` rises.
    * - 5
-     - Software waits until an APB access succeeds. An access that starts six
-       or more ``apb_pclk`` cycles after ``core_rst_n`` rises is served.
+     - Software waits until an APB access succeeds. The interface
+       specification, section Resets, gives the time after the rise of
+       ``core_rst_n`` from which an access is served.
 
 The testbench releases ``apb_presetn`` first, and the four-state reset
 simulation of the top (``make reset-sim``) releases ``core_rst_n`` first, after

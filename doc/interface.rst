@@ -345,8 +345,9 @@ no side effects.
 
 An access ends with ``apb_pslverr`` in these cases:
 
-* the core domain is not ready when the access starts (no wait state),
-* a core reset cuts the access,
+* the core domain is not ready when the access starts, as seen through the
+  synchronizer (no wait state),
+* a core reset cuts the access before the core domain has answered it,
 * the address is unmapped (below),
 * a write to a read-only word,
 * a write refused by the register's own condition (below).
@@ -549,9 +550,9 @@ Core reset
 
 From the fourth rising edge of ``core_clk`` after ``core_rst_n`` falls until the
 core domain is ready, all ``out_valid`` and ``in_credit`` pins are 0, and inbound
-flits and returned credits are ignored. In the cycles before that edge one more
-flit or credit may still appear at an output, and an inbound flit or credit may
-or may not be taken. Everything taken is lost with the reset, because the reset
+flits and returned credits are ignored. Until that edge flits and credits go on
+leaving, at most one per cycle on each pin, and an inbound flit or credit may or
+may not be taken. Everything taken is lost with the reset, because the reset
 clears the tables, counters, enables, queues and buffers of the core domain.
 ``core_rst_n`` must be held low for at least 16 ``core_clk`` cycles with the
 clock running.
@@ -562,11 +563,23 @@ returned credit in the first cycle after the rise is ignored, with no count and
 no credit. After the ready edge all ports and streams are disabled, so inbound
 flits are dropped and counted in ``DROPPED`` until software enables them.
 
-An APB access that starts before the core domain is ready, as seen through the
-synchronizer, ends in its access phase with ``apb_pslverr`` and no wait state.
+The APB slave judges an access at the end of its setup cycle by the core
+domain's ready as it crossed the synchronizer about one ``apb_pclk`` period
+before the access started. An access judged not ready ends in its access phase
+with ``apb_pslverr`` and no wait state. Any other access is passed on to the
+core domain and held with wait states until the core domain answers it. Ready
+falls at the fourth rising edge of ``core_clk`` after ``core_rst_n`` falls, so
+an access that starts after the fall, within four ``core_clk`` cycles plus two
+``apb_pclk`` cycles of it, can still be passed on. It is then refused with
+``apb_pslverr``, or served once the core domain is ready. An access passed on
+before the fall ends as given under "Where requests meet".
+
 An access that starts in the first ``apb_pclk`` cycle after ``core_rst_n`` rises
-is always refused this way, and one that starts six or more cycles after the
-rise is served.
+is always refused at once when ``core_rst_n`` was held low for at least 24
+``core_clk`` cycles. After a shorter reset it is refused, or served once the
+core domain is ready. An access that starts at least 16 ``core_clk`` cycles
+plus four ``apb_pclk`` cycles after the rise is served. The specification
+derives these windows in section Core reset.
 
 APB reset
 ---------
@@ -632,14 +645,18 @@ Where requests meet
        core domain has finished the old handshake. Reading the word back shows
        whether a cut write took effect.
    * - A core reset during an access.
-     - The access ends with ``apb_pslverr``, at the latest six ``apb_pclk``
-       cycles after ``core_rst_n`` rises. The register it addressed holds its
-       reset value afterwards.
+     - An access passed on to the core domain before ``core_rst_n`` falls ends
+       at the latest 16 ``core_clk`` cycles plus four ``apb_pclk`` cycles after
+       ``core_rst_n`` rises. It ends with ``apb_pslverr``, unless the core
+       domain had answered it before its reset, in which case it ends with that
+       answer. The register it addressed holds its reset value afterwards. An
+       access passed on after the fall is given under "Resets".
    * - An access in the first cycle after a reset ends.
      - After an APB reset it is held and then served normally. After a core
-       reset it ends with ``apb_pslverr``. Flits and returned credits in the
-       first ``core_clk`` cycle after a core reset are ignored. The windows are
-       given under "Resets".
+       reset it is refused, or served after a reset shorter than 24
+       ``core_clk`` cycles. Flits and returned credits in the first
+       ``core_clk`` cycle after a core reset are ignored. The windows are given
+       under "Resets".
    * - A flit for a full region.
      - Dropped, counted in ``OVERFLOWED``, not written and not credited. The
        buffered flits and the occupancy do not change.

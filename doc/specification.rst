@@ -434,7 +434,7 @@ synchronizer into the APB domain and is registered there at 100 MHz. That is 29
 ``core_clk`` cycles, so for links of up to 19 stages a write that starts after
 the read has ended keeps this rule. In a recovery the third case is covered
 the same way, because the sender's counter is written only after an access to
-the reset router has succeeded.
+the reset router that started after the fall has succeeded.
 
 Clocks, resets and modes
 ========================
@@ -471,12 +471,41 @@ the distribution stages, the clock gates' latency and two more edges at each
 gated flop.
 
 A core reset clears the tables, regions, counters, enables, queues and buffers
-of the core domain. From the assertion until the reset has been released in all
-partitions, the edge band holds all inbound valids and outbound credits at 0, so
-no inbound flit is taken and no credit leaves the router. Returned downstream
-credits are ignored. The APB slave sees the core as not ready through
-a synchronized status and refuses accesses that need the core domain. The
-interface specification gives the windows at the pins.
+of the core domain. From the fourth ``core_clk`` edge after the assertion until
+the reset has been released in all partitions, the edge band holds all inbound
+valids and outbound credits at 0, so no inbound flit is taken and no credit
+leaves the router. Returned downstream credits are ignored.
+
+The configuration master drops ready, busy and acknowledge at that fourth edge
+and raises ready at the 13th or 14th edge after ``core_rst_n`` rises (two
+synchronizer edges, the ten stages of the reset tree and the master's own
+edge). Its response changes only at the edge at which acknowledge rises for a
+request that has had none, and a flag without reset records that the request
+now high has had its acknowledge. A request still high when the reset ends is
+acknowledged again at that edge and not run, with the answer that it already had
+or, if it had none, with an error. A request that first reaches the master after
+its reset is run as usual.
+
+The APB slave takes ready through a two-flop synchronizer and judges an access
+at the end of its setup cycle by the ready sampled at the ``apb_pclk`` edge
+before the one that started the access. The windows in the interface
+specification follow from these edges and from the 680 ps bound on each
+crossing and on each reset pin's path to its synchronizer. Ready falls at most
+four ``core_clk`` cycles plus 680 ps after ``core_rst_n`` falls and crosses
+within 680 ps, so an access that starts one ``apb_pclk`` period after that is
+refused at once, and an access can be passed on only within four ``core_clk``
+cycles plus two ``apb_pclk`` cycles of the fall. An access in the first
+``apb_pclk`` cycle after the rise is judged by the ready of an edge less than one
+period before the rise. It is refused at once when the reset lasts at least
+four ``core_clk`` cycles plus 11.36 ns, which is 14.1 ns or 21 cycles at 680 ps.
+The interface specification gives 24 cycles, which leaves 2 ns for clock
+latency and setup, and a slower ``core_clk`` only lengthens the reset. Ready
+rises at most 14 ``core_clk`` cycles after the rise and crosses within 680 ps,
+so an access that starts one ``apb_pclk`` period after that is served. A request
+still high is acknowledged at that edge, and the access ends at the fourth
+``apb_pclk`` edge after the acknowledge has crossed. Both lie within 16
+``core_clk`` cycles plus four ``apb_pclk`` cycles of the rise, because two
+``core_clk`` cycles exceed 680 ps.
 
 Because the buffered flits and the branch counters are lost, the credit state of
 the neighbours for streams through the router is stale afterwards. An inbound
@@ -490,9 +519,7 @@ While ``apb_presetn`` is asserted the core domain keeps its state and its
 traffic. The APB slave drops its request. If the core side had already seen the
 request, it finishes the transfer and its handshake, so an access that was in
 flight is executed once or not at all. After the APB reset the slave raises no
-new request until the acknowledge of the old one has fallen. If the core domain
-sees a request already high when its own reset ends, it answers with an error
-and does not execute it.
+new request until the acknowledge of the old one has fallen.
 
 Recovery after a core reset
 ---------------------------
@@ -511,8 +538,9 @@ is a neighbour that R feeds.
 #. At D, disable the streams that R fed and wait until each is empty, so that
    D returns no more credits for flits sent before the reset. Credits that
    reach R before its tables are written match no stream and are ignored.
-#. At R, wait until an APB access succeeds, then write each stream's ``TABLE``
-   and its ``CREDIT`` words (each branch's downstream region size).
+#. At R, wait until an APB access that starts after ``core_rst_n`` falls
+   succeeds, then write each stream's ``TABLE`` and its ``CREDIT`` words (each
+   branch's downstream region size).
 #. At U, rewrite only the ``CREDIT`` word of the branch of S towards R, with
    R's region size for S. Each router further up rewrites the counter of its
    branch towards the next router on the path. The other branches of S are not
