@@ -589,8 +589,9 @@ From the first rising edge of ``apb_pclk`` after ``apb_presetn`` falls,
 ``apb_pready`` and ``apb_pslverr`` are 0. The slave leaves reset on the second
 or third rising edge of ``apb_pclk`` after ``apb_presetn`` rises. An access
 that starts while ``apb_presetn`` is low, or in the first cycle after it rises,
-is held with wait states until the slave has left reset and is then served
-normally. ``apb_presetn`` must be held low for at least 4 ``apb_pclk`` cycles.
+is held with wait states until the slave has left reset, and is then served, or
+refused with ``apb_pslverr`` if the core domain is not ready by then.
+``apb_presetn`` must be held low for at least 4 ``apb_pclk`` cycles.
 
 Where requests meet
 ===================
@@ -652,11 +653,9 @@ Where requests meet
        answer. The register it addressed holds its reset value afterwards. An
        access passed on after the fall is given under "Resets".
    * - An access in the first cycle after a reset ends.
-     - After an APB reset it is held and then served normally. After a core
-       reset it is refused, or served after a reset shorter than 24
-       ``core_clk`` cycles. Flits and returned credits in the first
-       ``core_clk`` cycle after a core reset are ignored. The windows are given
-       under "Resets".
+     - The access is held, served or refused as given under "Resets" for each
+       reset. Flits and returned credits in the first ``core_clk`` cycle after a
+       core reset are ignored.
    * - A flit for a full region.
      - Dropped, counted in ``OVERFLOWED``, not written and not credited. The
        buffered flits and the occupancy do not change.
