@@ -630,7 +630,8 @@ Where requests meet
    * - An APB read of ``STATUS``, ``PORT_STATUS``, a count or a ``CREDIT`` word
        while it changes.
      - The read returns the value at one edge between the start and the end of
-       the access. The order is free.
+       the access. A ``CREDIT`` word then counts every flit taken for sending up
+       to that edge. The order is free.
    * - A write that clears a count and an increment of it in one cycle.
      - The clear wins and the event is not counted. For events during the
        access the order is free.

@@ -211,7 +211,8 @@ pick of stream s the order starts at s+1 (modulo ``STREAMS``). A pick takes one
 credit from every branch in the fork mask at once, so a flit that leaves the
 SRAM holds space on all its branches and waits only for arbitration. A pick and
 a returned credit on one counter in one cycle both apply, and the counter does
-not change.
+not change. The counters take a pick's credits one edge after it is registered,
+and a read of a ``CREDIT`` word subtracts a credit still to be taken.
 
 Eligibility reads registered values only. Each counter has registered "nonzero"
 and "greater than one" flags, computed from the counter's next value, so that
