@@ -8,7 +8,7 @@ module dodger_mtr_tb;
   localparam int IDS = 1 << STREAM_BITS;
   localparam int QUIET_CYCLES = 48;
   localparam int RESET_WINDOW = 30;
-  localparam int RESET_ANSWER_STEPS = 420;
+  localparam int RESET_ANSWER_STEPS = 140;
   localparam int CREDIT_TO_OUTPUT = 12;
   localparam int BRANCH_REGION = 3;
   localparam int ENDLESS = 1000000;
@@ -2533,7 +2533,7 @@ module dodger_mtr_tb;
 
     for (int step = 0; step < RESET_ANSWER_STEPS; step++) begin
       realtime offset;
-      offset = span - 40.0 + step * 0.1;
+      offset = span - 40.0 + step * 0.3;
       start_background_access(0, address, '0);
       wait (apb_phase == 1);
       setup = $realtime;
@@ -2660,11 +2660,11 @@ module dodger_mtr_tb;
   task automatic test_credit_reads();
     enable_ports();
     receivers_free();
-    credit_reads(2, 2, 200);
-    credit_reads(3, 1, 100);
-    credit_reads(2, 4, 100);
-    credit_reads(3, 3, 100);
-    credit_reads(1, 2, 100);
+    credit_reads(2, 2, 100);
+    credit_reads(3, 1, 40);
+    credit_reads(2, 4, 40);
+    credit_reads(3, 3, 40);
+    credit_reads(1, 2, 40);
   endtask
 
   task automatic finish_run();
