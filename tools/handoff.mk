@@ -39,10 +39,32 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(3)_$(corner).lib): $(HANDO
 
 endef
 
+# sign-off's parasitics of each layout at the slow corner, from its timing checks on A0 and on B0's last round
+handoff_parasitics_a0 = build/signoff/$(1)_a0_timing/parasitics/SS.spef
+handoff_parasitics_b0 = build/signoff/$(1)_b0_final/parasitics/SS.spef
+handoff_sdc_views = $(HANDOFF)/$(1)/$(2).v $(HANDOFF)/$(1)/$(2).spef \
+    $(if $(filter dodger_mtr,$(2)),$(foreach level,$(PARTITIONS),$(HANDOFF)/$(1)/$(level).lef $(HANDOFF)/$(1)/$(level)_ss.lib))
+HANDOFF_TIMER = sta -threads $(THREADS) -no_splash -exit
+
+# arguments: revision, level, the SDC, the mode's constraint files, the log
+handoff_sdc_check = $(PYTHON_EXE) flow/handoff.py sdc-check --sdc $(3) --level $(2) --folder $(HANDOFF)/$(1) \
+  --sources "$(4)" --timer "$(HANDOFF_TIMER)" --log $(5)
+
+# a mode's constraints as sign-off reads them, written out by the timer after the mean arrival is taken, with the
+# sign-off configuration's files, then read alone with the hand-off's netlist, parasitics and Liberty. the switches
+# that the flow sets for its own sessions stay unset, as at sign-off
 define handoff_sdc
-$(HANDOFF)/$(1)/$(2).$(3).sdc: $(call handoff_config_$(1),$(2)) $(call handoff_sdc_$(1),$(2),$(3)) flow/handoff.py
-	mkdir -p $$(@D)
-	$(PYTHON_EXE) flow/handoff.py sdc --config $(call handoff_config_$(1),$(2)) --mode $(3) --out $$@
+$(HANDOFF)/$(1)/$(2).$(3).sdc: $(call handoff_config_$(1),$(2)) $(call handoff_sdc_$(1),$(2),$(3)) flow/handoff.py \
+    flow/handoff_sdc.tcl flow/handoff_check.tcl $(call handoff_parasitics_$(1),$(2)) $(call handoff_sdc_views,$(1),$(2))
+	mkdir -p $(HANDOFF)/logs/$(1)
+	@sources=$$$$($(PYTHON_EXE) flow/handoff.py constraints --config $(call handoff_config_$(1),$(2)) --mode $(3)) || exit 1; \
+	echo "$$@: $$$$sources"; \
+	env -u SDC_SCAN_FREE -u SDC_NO_DRIVING_CELL LEVEL=$(2) HANDOFF_FOLDER=$(HANDOFF)/$(1) \
+	  HANDOFF_SIGNOFF=$(patsubst %/parasitics/SS.spef,%,$(call handoff_parasitics_$(1),$(2))) HANDOFF_SDC="$$$$sources" HANDOFF_OUT=$$@.part \
+	  openroad -threads $(THREADS) -no_splash -exit flow/handoff_sdc.tcl > $(HANDOFF)/logs/$(1)/$(2).$(3).sdc.log 2>&1 && \
+	  test -s $$@.part || { tail -20 $(HANDOFF)/logs/$(1)/$(2).$(3).sdc.log; rm -f $$@.part; exit 1; }; \
+	$(call handoff_sdc_check,$(1),$(2),$$@.part,$$$$sources,$(HANDOFF)/logs/$(1)/$(2).$(3).check.log) || { rm -f $$@.part; exit 1; }; \
+	mv $$@.part $$@
 
 endef
 
@@ -82,7 +104,14 @@ handoff-$(1): $(HANDOFF)/$(1)/manifest.tsv
 endef
 $(foreach revision,a0 b0,$(eval $(call handoff_revision,$(revision),$(handoff_source_$(revision)))))
 
-handoff: handoff-a0 handoff-b0 handoff-case
+# the top's B0 layout has no timing checks of its own after the ECO's last round, so the hand-off runs them for the
+# parasitics of its reference register
+build/signoff/dodger_mtr_b0_final/parasitics/SS.spef: build/b0/dodger_mtr/final.def signoff/dodger_mtr_b0.toml \
+    $(foreach level,$(PARTITIONS),build/b0/$(level)/views/$(level).lef build/b0/$(level)/views/$(level)_tt.lib \
+    build/b0/$(level)/final.gds)
+	$(call eco_timing,dodger_mtr,build/b0/dodger_mtr,build/signoff/dodger_mtr_b0_final)
+
+handoff: handoff-a0 handoff-b0 handoff-case handoff-sdc-case
 
 # the folder's check once on A0's views less those named in tests/cases/handoff_missing_views.txt, each of which must be
 # reported missing, and the GDS check once on a partition's GDS in place of the die's
@@ -112,4 +141,24 @@ handoff-case: $(HANDOFF)/a0/manifest.tsv
 	fi; \
 	exit $$failed
 
-.PHONY: handoff handoff-a0 handoff-b0 handoff-case
+# the SDC check once on each bad input of tests/cases, with A0's port views: the flow's constraint files joined as the
+# hand-off once took them, and A0's functional SDC with its reference register renamed
+HANDOFF_SDC_CASES = handoff_joined_sdc.txt handoff_renamed_reference.sed
+handoff-sdc-case: $(HANDOFF)/a0/manifest.tsv
+	@out=$(HANDOFF)/cases; failed=0; mkdir -p $$out; \
+	cat $$(grep -v '^#' tests/cases/handoff_joined_sdc.txt) < /dev/null > $$out/handoff_joined_sdc.txt.sdc || failed=1; \
+	sed -f tests/cases/handoff_renamed_reference.sed $(HANDOFF)/a0/mtr_port.func.sdc \
+	  > $$out/handoff_renamed_reference.sed.sdc || failed=1; \
+	for case in $(HANDOFF_SDC_CASES); do \
+	  if $(call handoff_sdc_check,a0,mtr_port,$$out/$$case.sdc,constraints/mtr_port.func.sdc,$$out/$$case.log) \
+	      > $$out/$$case.verdict 2>&1; then \
+	    echo "tests/cases/$$case passed the check"; failed=1; \
+	  else \
+	    grep -m1 -E "^FAIL handoff sdc: .*($$(sed -n 's/^# expect: //p' tests/cases/$$case))" $$out/$$case.verdict \
+	      | sed "s|^|tests/cases/$$case rejected: |" | grep . || \
+	      { echo "tests/cases/$$case: not rejected for the expected reason, see $$out/$$case.verdict"; failed=1; }; \
+	  fi; \
+	done; \
+	exit $$failed
+
+.PHONY: handoff handoff-a0 handoff-b0 handoff-case handoff-sdc-case
