@@ -251,29 +251,6 @@ def sdc_check(arguments):
           f"{len(wanted)} kinds of constraint kept" + (f", port budgets from {pins}" if pins else ""))
 
 
-def sdc(arguments):
-    with open(arguments.config, "rb") as stream:
-        config = tomllib.load(stream)
-    modes = [mode for mode in config.get("mode", []) if mode.get("name") == arguments.mode]
-    if len(modes) != 1:
-        sys.exit(f"FAIL sdc: {arguments.config} has {len(modes)} modes named {arguments.mode}")
-    files = modes[0].get("sdc", [])
-    if isinstance(files, str):
-        files = [files]
-    if not files:
-        sys.exit(f"FAIL sdc: mode {arguments.mode} of {arguments.config} names no SDC")
-
-    parts = []
-    for path in files:
-        if not os.path.isfile(path):
-            sys.exit(f"FAIL sdc: {path}, named by {arguments.config}, does not exist")
-        with open(path) as stream:
-            text = stream.read()
-        parts.append(text if text.endswith("\n") else text + "\n")
-    write_atomic(arguments.out, "".join(parts))
-    print(f"{arguments.out}: {' + '.join(files)}")
-
-
 def gds(arguments):
     import klayout.db as db
 
@@ -391,12 +368,6 @@ command.add_argument("--sources", required=True)
 command.add_argument("--timer", required=True)
 command.add_argument("--log", required=True)
 command.set_defaults(run=sdc_check)
-
-command = commands.add_parser("sdc", help="a mode's SDC files, as a sign-off configuration lists them, in one file")
-command.add_argument("--config", required=True)
-command.add_argument("--mode", required=True)
-command.add_argument("--out", required=True)
-command.set_defaults(run=sdc)
 
 command = commands.add_parser("gds", help="the partitions' drawn cells in the die's merged GDS")
 command.add_argument("--die", required=True)
