@@ -56,8 +56,18 @@ names another level.
      - The same.
    * - SDC
      - Constraints by mode, ``func`` and ``shift``, for the top and for each
-       partition.
-     - A0's constraints of each mode, followed by ``constraints/b0.sdc``.
+       partition, in plain SDC that a timer reads alone. The timer writes
+       them out after it has read the flow's constraints of the mode as
+       sign-off reads them, so every value and object is written out, the
+       clocks are propagated and the mode's case analysis is kept. The port
+       budgets count from the clock pin of the register that sign-off takes
+       as the reference at SS, named as in the hand-off netlist. Each file is
+       then read alone with the hand-off's netlist, SPEF and Liberty, and
+       ``make handoff`` fails on any warning or on a reference pin that is
+       not a register's clock pin.
+     - The same, written after ``constraints/b0.sdc``, so they hold B0's
+       hold uncertainty and transition limit, and B0's reference registers
+       from its own layouts.
 
 The pin positions below are those of the routed DEF, and the die's clock
 arrival and port budgets are given in this document. The die's Liberty counts
