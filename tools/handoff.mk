@@ -111,6 +111,9 @@ build/signoff/dodger_mtr_b0_final/parasitics/SS.spef: build/b0/dodger_mtr/final.
     build/b0/$(level)/final.gds)
 	$(call eco_timing,dodger_mtr,build/b0/dodger_mtr,build/signoff/dodger_mtr_b0_final)
 
+# a top's sign-off session takes 15 to 20 GB, so B0's whole run of the top waits for these checks rather than run beside them
+build/signoff/dodger_mtr_b0.status: | build/signoff/dodger_mtr_b0_final/parasitics/SS.spef
+
 handoff: handoff-a0 handoff-b0 handoff-case handoff-sdc-case
 
 # the folder's check once on A0's views less those named in tests/cases/handoff_missing_views.txt, each of which must be
