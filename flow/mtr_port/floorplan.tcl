@@ -57,6 +57,14 @@ foreach ram $rams {
   set edge [expr {ceil(([$box xMax] / 1000.0 + $row_halo + $endcap) / 0.054) * 0.054}]
   create_blockage -region [list $edge [expr {[$box yMin] / 1000.0}] [expr {$edge + $hold_whitespace}] \
     [expr {[$box yMax] / 1000.0}]] -max_density $hold_density
+
+  # the rest of a channel between two banks carries their pins' wires only. the placer otherwise fills it with the
+  # read stage's last flags, whose multiplexer then spans the SRAM block, and the channel mouths overflow
+  if {$bank < 3} {
+    set next [expr {$sram_left + ($bank + 1) * ($ram_width + $sram_channel) - $row_halo - $endcap}]
+    create_blockage -region [list [expr {$edge + $hold_whitespace}] [expr {[$box yMin] / 1000.0}] $next \
+      [expr {[$box yMax] / 1000.0}]] -soft
+  }
 }
 
 # crossbar pins fill the bottom side from the inner corner, bit by bit across both inputs
