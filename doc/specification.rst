@@ -982,7 +982,10 @@ overflowed the global route.
 The block is 61.44 x 70.32 um, flush with the left and top row keep-outs of
 1.08 um. The channel at each pin edge is 7.0 um and holds the falling-edge
 input registers and the read data register. A strip of 3 um beside each pin
-edge is kept at most 50% dense for hold buffers. The rows are 3.12 um apart (a
+edge is kept at most 50% dense for hold buffers, and the rest of a channel
+between two banks is a soft placement blockage. It carries the pins' wires, and
+the last flags of the array input stay beside the read stage with their 128 to
+1 read multiplexer instead of spreading over the block. The rows are 3.12 um apart (a
 row pitch of 36.72 um), so that both start on a multiple of 2.16 um and the M4
 pins lie on the M4 tracks. The local pins stand on the left side below the
 block, where the local ingress and the configuration logic sit.

@@ -149,3 +149,9 @@ compares with later runs.
    "132","mtr_port, mtr_crossbar, dodger_mtr","make -j4 signoff SIGNOFF_RECORD=--record from a clean checkout at commit 3f0628c on a fresh machine: synthesis, A0 to GDS, B0 by its ECO, the six whole sign-off runs and the project's checks, in 3 hours 36 minutes","+14.8; +20.1; +2.8; B0 +11.2; +1.2","","+1.4; +2.3; +2.5; B0 +1.3; +0.8","","0","","","the release run. A0: port SIGNOFF PASS (28 checks), crossbar SIGNOFF PASS (27 checks, mutants 29 of 30 and 20 of 20), top SIGNOFF OPEN (28 checks pass; IR 5.50% and 4.86% on the tool's row, retried with 1.6d). B0: port SIGNOFF PASS (29 checks), top SIGNOFF OPEN (29 checks pass; IR 5.51% and 4.86%); the crossbar's B0 run was stopped four minutes in by the kernel's out-of-memory killer with four whole runs side by side beside the top's layout (run 133). Every recorded figure but power equal to runs 112 to 127; power with the keyed-tag bench 113.4, 34.7 and 520.2 mW (A0), 113.5, 34.8 and 520.5 mW (B0), recorded. The top's picture identical to the pixel to the committed one. Project checks: all pass but make targets' ir_share (6.31% with sign-off's top figure, a pending row), so make signoff ended with an error. final.def MD5: A0 port 9a7554a2, crossbar 45db8067, top 6d87bdd0; B0 port fd61afac, crossbar da736c80, top b96e714a"
    "133","mtr_crossbar","whole B0 sign-off on run 132's B0 layout, made again by hand with make's own command and --record","+21.0","","+3.0","","","15,400","","SIGNOFF PASS: 28 checks pass; 108 cells added and 830 resized (1.08%), 387 moved (0.44%), every frozen item unchanged, IR 0.40% and 0.42%, worst transition 76.1 ps, mutants 29 of 30 and 20 of 20, power 34.8 mW; it ended before the top's B0 run started, whose levels check read it. make signoff now starts each partition's B0 run after its A0 run (commit 363fbe6)"
    "134","mtr_port (RTL)","make credit-wrap: the port input's branch counters and read scheduler alone, outside configuration rule 3 (commits ce2f7dd to be32709)","","","","","","","","passes on the RTL: 40,000 cycles, 3,088 wraps from 255 to 0, 10,220 grants (5,364 with one stream on); rejects its five bad inputs, among them the exact changes of sign-off's surviving port mutants 2 and 18 (run 132). Mutant 2 is the flag of a returned credit read as 0, which costs a cycle of eligibility within the rules, not a wrap as the rows of runs 112 and 130 put it; the first version of the bench, with every stream always on, missed both"
+   "135","mtr_port","final, repaired RTL at commit 7a86fbe (a pending flag gathered for each branch)","-457.1","-1,399.7","+0.9","","0","7,977","72.2%","the extracted rounds diverged: -14.0, -77.9, -227.8, -180.1, -252.0 and -457.1 ps. Each round's slew repair put more buffers on the array input's last flags, which the placer had spread through the channels between the SRAM banks, until one flag reached stage_last through 30 buffers; sign-off's slack and electrical checks read -440 ps and 13 pins over 110 ps. The gather is cut to one bit (commit 7708e72)"
+   "136","mtr_port","final, at commit 7708e72 (one pending bit, 49,274 synthesized cells against 49,275 in run 132)","-96.2","-6,408.8","-3.9","overflow 10,539 after the repair on the global routes","34","7,922","71.8%","setup -79.4 ps on the global routes; the router left 34 violations, so the route could not be extracted (RCX-0577) and no round ran"
+   "137","mtr_port","global route, target density lowered by 0.03","-96.0","","-24.9","","","","","spreading does not help: last_flags to stage_last again; stopped"
+   "138","mtr_port","global route, target density lowered by 0.05","-128.0","","-8.6","","","","","stopped"
+   "139","mtr_port","final, a soft placement blockage over each channel between two SRAM banks beyond the hold whitespace (commit c79d71d)","+5.0","0","+2.6","overflow 990, then 400 after the repair","0","7,761","70.7%","kept: the flags sit beside the read stage; +0.5 ps on the global routes, rounds at -4.3, +4.1, +5.0 and +5.0 ps with 580, 12, 0 and 0 slew faults"
+   "140","mtr_port","global route, the same blockages hard and clear of the end caps","-74.3","","","","","","","worse than the soft ones (read_address to stage_last); stopped"
