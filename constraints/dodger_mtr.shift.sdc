@@ -74,7 +74,8 @@ set_max_delay 680 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 
-# the reset pins assert asynchronously and release through a synchronizer in their own domain. release is bounded to
-# one core period from the pin, and hold is not checked because the pins have no clock.
-set_max_delay 680 -ignore_clock_latency -from [get_ports {core_rst_n apb_presetn}]
+# with scan mode high the reset pins bypass their synchronizers and reach the registers' reset logic, such as the APB
+# slave's request enables, directly. the tester moves them at the shift rate, so release is bounded to one shift
+# period from the pin, and hold is not checked because the pins have no clock.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n apb_presetn}]
 set_false_path -hold -from [get_ports {core_rst_n apb_presetn}]
