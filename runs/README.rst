@@ -150,7 +150,7 @@ compares with later runs.
    "133","mtr_crossbar","whole B0 sign-off on run 132's B0 layout, made again by hand with make's own command and --record","+21.0","","+3.0","","","15,400","","SIGNOFF PASS: 28 checks pass; 108 cells added and 830 resized (1.08%), 387 moved (0.44%), every frozen item unchanged, IR 0.40% and 0.42%, worst transition 76.1 ps, mutants 29 of 30 and 20 of 20, power 34.8 mW; it ended before the top's B0 run started, whose levels check read it. make signoff now starts each partition's B0 run after its A0 run (commit 363fbe6)"
    "134","mtr_port (RTL)","make credit-wrap: the port input's branch counters and read scheduler alone, outside configuration rule 3 (commits ce2f7dd to be32709)","","","","","","","","passes on the RTL: 40,000 cycles, 3,088 wraps from 255 to 0, 10,220 grants (5,364 with one stream on); rejects its five bad inputs, among them the exact changes of sign-off's surviving port mutants 2 and 18 (run 132). Mutant 2 is the flag of a returned credit read as 0, which costs a cycle of eligibility within the rules, not a wrap as the rows of runs 112 and 130 put it; the first version of the bench, with every stream always on, missed both"
    "135","mtr_port","final, repaired RTL at commit 7a86fbe (a pending flag gathered for each branch)","-457.1","-1,399.7","+0.9","","0","7,977","72.2%","the extracted rounds diverged: -14.0, -77.9, -227.8, -180.1, -252.0 and -457.1 ps. Each round's slew repair put more buffers on the array input's last flags, which the placer had spread through the channels between the SRAM banks, until one flag reached stage_last through 30 buffers; sign-off's slack and electrical checks read -440 ps and 13 pins over 110 ps. The gather is cut to one bit (commit 7708e72)"
-   "136","mtr_port","final, at commit 7708e72 (one pending bit, 49,274 synthesized cells against 49,275 in run 132)","-96.2","-6,408.8","-3.9","overflow 10,539 after the repair on the global routes","34","7,922","71.8%","setup -79.4 ps on the global routes; the router left 34 violations, so the route could not be extracted (RCX-0577) and no round ran"
+   "136","mtr_port","final, at commit 7708e72 (one pending bit, 49,274 synthesized cells against 49,275 in run 132)","-96.2","-6,408.8","-3.9","overflow 10,539 after the repair on the global routes","34","7,922","71.8%","setup -83.8 ps on the global routes after their repair; the router left 34 violations, so the route could not be extracted (RCX-0577) and no round ran"
    "137","mtr_port","global route, target density lowered by 0.03","-96.0","","-24.9","","","","","spreading does not help: last_flags to stage_last again; stopped"
    "138","mtr_port","global route, target density lowered by 0.05","-128.0","","-8.6","","","","","stopped"
    "139","mtr_port","final, a soft placement blockage over each channel between two SRAM banks beyond the hold whitespace (commit c79d71d)","+5.0","0","+2.6","overflow 990, then 400 after the repair","0","7,761","70.7%","kept: the flags sit beside the read stage; +0.5 ps on the global routes, rounds at -4.3, +4.1, +5.0 and +5.0 ps with 580, 12, 0 and 0 slew faults"

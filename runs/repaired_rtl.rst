@@ -1,0 +1,73 @@
+Configuration response and CREDIT reads repaired
+=================================================
+
+Two faults of release 1.0 were mended in the RTL, and both revisions were laid out and signed off again from it.
+
+The configuration master cleared its response (``response_error``, ``response_rdata``) whenever ``ready`` was 0, so
+a core reset changed it while the APB slave could still complete on an acknowledge already inside its synchronizer
+and load it. The response now changes only at the edge at which acknowledge rises for a request that has had none. A
+flag that is not reset records that the request now high has had its acknowledge, and a request still high when the
+core reset ends is acknowledged again, with the answer that it had or, with none, with an error.
+
+A pick takes its branch credits one edge after its grant, and the configuration read took the counter register
+alone, so a ``CREDIT`` read returned one more than the counter for a cycle when a pick and a returned credit met on
+it. Each input now passes its pending picks to the configuration block, which gathers the addressed stream's bit with
+the counters and takes it from each branch of the fork.
+
+Tests
+-----
+
+Two runs were added to the testbench, and an assertion bound into the configuration master. Each was run in the
+four-state simulator on the RTL of release 1.0 and on the repaired RTL:
+
+=================================== ============================================== ==========================
+run                                 RTL of release 1.0                             repaired RTL
+=================================== ============================================== ==========================
+``test=reset_answer`` (140 steps)   27 reads fail at the pins (``apb_pslverr`` 1    BENCH PASS: 39 reads loaded
+                                    and 0 for a read answered before the reset),    before the fall, 37 during
+                                    73 failures of the response assertion           the reset, 42 after it with
+                                                                                    the answer, 22 refused
+``test=credit_reads`` (260 reads)   20 reads fail (2 where the counter held 0 or    BENCH PASS
+                                    1 over the access)
+=================================== ============================================== ==========================
+
+The fourteen runs of sign-off's bench and the two runs with link stages all pass on the repaired RTL in the
+four-state simulator.
+
+Port layouts
+------------
+
+The first form of the ``CREDIT`` repair gathered a pending flag for each branch, about 200 cells, and the port's layout
+(run 135) missed setup by 457 ps. The placer had spread the array input's 128 last flags through the channels between
+the SRAM banks, so that their read multiplexer spanned the block. Each extracted round's slew repair then put more
+buffers on those nets, until one flag reached ``stage_last`` through 30 buffers. With the gather cut to one bit the
+netlist was within one cell of release 1.0's, but the layout (run 136) missed by 84 ps on the global routes and the
+router left 34 violations. Lower target densities (runs 137 and 138) made it worse. A soft placement blockage over
+each channel between two banks, beyond the hold buffers' whitespace, keeps the flags beside the read stage (run 139):
+
+====================================== =========== =========== ============ ========== ============
+run                                    global      routed      hold (ps)    slew       cell area
+                                       route (ps)  setup (ps)               faults     (um2)
+====================================== =========== =========== ============ ========== ============
+135, eight pending flags                -21.7       -457.1      +0.9         13         7,977
+136, one pending bit                    -83.8       -96.2       -3.9         305        7,922
+139, channel blockages                  +0.5        +5.0        +2.6         0          7,761
+====================================== =========== =========== ============ ========== ============
+
+Sign-off's slack and electrical checks passed on run 139's port with setup +16.7 ps and hold +1.7 ps.
+
+Top shift mode
+--------------
+
+On the new top, sign-off's slack check failed in shift mode alone, at 32 of the APB slave's request address and data
+registers:
+
+::
+
+   fail setup/shift/SS: -0.051928 ns (at least 0), apb_presetn to u_apb.request_address[5]$_DFFE_PP_/D;
+        32 of 14833 endpoints miss, by 1.479 ns in all
+
+With ``scan_mode`` high the reset pins bypass their synchronizers, and ``apb_presetn`` reaches the slave's request
+enable through logic. The shift constraints had the functional mode's 680 ps bound on the reset pins, while the clocks
+run at the 10 ns shift rate there. The bound is now one shift period. The flow times the functional mode only, so
+the margin of this path in release 1.0 was not held by any repair.
