@@ -63,9 +63,7 @@
       "+test=review",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=sweep",
-      "+test=reset_answer",
-      "+test=credit_reads"
+      "+test=sweep"
     ],
     "instance": "dut.u_port_north"
   },

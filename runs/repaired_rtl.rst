@@ -17,22 +17,24 @@ the counters and takes it from each branch of the fork.
 Tests
 -----
 
-Two runs were added to the testbench, and an assertion bound into the configuration master. Each was run in the
-four-state simulator on the RTL of release 1.0 and on the repaired RTL:
+A core reset swept across the slave's loading edge of a read was added at the end of ``test=core_reset``, and
+``CREDIT`` reads while picks and returned credits meet at the end of ``test=stream_config``, since sign-off takes at
+most twelve runs. An assertion bound into the configuration master (``make bench`` only) holds the response from its
+acknowledge until the request falls. Both runs were made in the four-state simulator on the RTL of release 1.0 and on
+the repaired RTL:
 
 =================================== ============================================== ==========================
 run                                 RTL of release 1.0                             repaired RTL
 =================================== ============================================== ==========================
-``test=reset_answer`` (140 steps)   27 reads fail at the pins (``apb_pslverr`` 1    BENCH PASS: 39 reads loaded
+``test=core_reset``, 140 steps      26 reads fail at the pins (``apb_pslverr`` 1    BENCH PASS: 39 reads loaded
                                     and 0 for a read answered before the reset),    before the fall, 37 during
                                     73 failures of the response assertion           the reset, 42 after it with
                                                                                     the answer, 22 refused
-``test=credit_reads`` (260 reads)   20 reads fail (2 where the counter held 0 or    BENCH PASS
+``test=stream_config``, 260 reads   21 reads fail (2 where the counter held 0 or    BENCH PASS
                                     1 over the access)
 =================================== ============================================== ==========================
 
-The fourteen runs of sign-off's bench and the two runs with link stages all pass on the repaired RTL in the
-four-state simulator.
+The other runs of the bench all pass on the repaired RTL in the four-state simulator.
 
 Port layouts
 ------------

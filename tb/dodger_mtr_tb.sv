@@ -2763,16 +2763,20 @@ module dodger_mtr_tb;
       "forks": test_forks();
       "stall": test_stall();
       "regions": test_regions();
-      "core_reset": test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        test_reset_answer();
+      end
       "apb_reset": test_apb_reset();
       "port_enable": test_port_enable();
-      "stream_config": test_stream_config();
+      "stream_config": begin
+        test_stream_config();
+        test_credit_reads();
+      end
       "review": test_review();
       "random": test_random();
       "sweep": test_sweep();
       "link_reset": test_link_reset();
-      "reset_answer": test_reset_answer();
-      "credit_reads": test_credit_reads();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

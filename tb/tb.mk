@@ -2,7 +2,7 @@ BENCH_DIR := build/bench
 BENCH_PERIOD_NS ?= 0.68
 BENCH_RUNS := test=workload test=forks test=stall test=regions test=core_reset test=apb_reset \
 	test=port_enable test=stream_config test=review test=random,seed=1 test=random,seed=2 \
-	test=sweep test=reset_answer test=credit_reads test=link_reset test=link_reset,link_stages=19
+	test=sweep test=link_reset test=link_reset,link_stages=19
 BENCH_SOURCES := rtl/mtr_pkg.sv $(filter-out rtl/mtr_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
 	macros/fakeregfile_128x64.sv model/mtr_model_pkg.sv tb/dodger_mtr_tb.sv tb/mtr_branch_credit_check.sv \
 	tb/mtr_response_hold_check.sv
