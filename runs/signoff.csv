@@ -63,18 +63,18 @@ mtr_crossbar_b0,timed_endpoints,86848
 mtr_crossbar_b0,wire_length_um,829360
 mtr_port,bench_cycles,10816
 mtr_port,bench_output_gbps,376.5
-mtr_port,cell_area_um2,7824.11
+mtr_port,cell_area_um2,7761.08
 mtr_port,core_area_um2,14280.3
 mtr_port,die_area_um2,14545.9
 mtr_port,excepted_endpoints,32
 mtr_port,exceptions,6
-mtr_port,hold_slack_ns,0.001393
+mtr_port,hold_slack_ns,0.001656
 mtr_port,period_ns,0.68
-mtr_port,power_mw,113.403
-mtr_port,setup_slack_ns,0.014787
-mtr_port,synth_cells,49275
-mtr_port,timed_endpoints,34714
-mtr_port,wire_length_um,506799
+mtr_port,power_mw,113.008
+mtr_port,setup_slack_ns,0.016678
+mtr_port,synth_cells,49266
+mtr_port,timed_endpoints,34718
+mtr_port,wire_length_um,466097
 mtr_port_b0,bench_cycles,10816
 mtr_port_b0,bench_output_gbps,376.5
 mtr_port_b0,cell_area_um2,7845
