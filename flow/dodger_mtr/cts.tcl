@@ -4,6 +4,12 @@
 # of insertion at SS, and the 5% derates on it left no window for hold and setup at the local inputs.
 set tree_padding_cell BUFx12f_ASAP7_75t_L
 
+# B0 keeps this tree and holds every pin to 80 ps at SS. with the libraries' slew aim, one net of the register tree,
+# whose two loads sit in the channels above and below the crossbar, was routed over the crossbar at 193 um and reached
+# 83.7 ps at SS on sign-off's parasitics against 55 ps in the tree's own estimate (B0 rounds of run 148). aimed at
+# 45 ps, the tree's worst routed clock pin came out at 59.4 ps at SS (run 149)
+set tree_max_slew 45
+
 # on the extracted wires the register tree came out 25 to 29 ps faster at SS than its placed estimate (runs 75 and 79),
 # so the padding aims that much later
 set register_tree_lead 27.0
@@ -87,7 +93,8 @@ proc build_clock_tree {tree_buffers tree_options} {
   detailed_placement
   set apb [[$::block findBTerm apb_pclk] getNet]
   clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $tree_buffers \
-    -clk_nets [list [$partition_net getName] [$register_net getName] [$apb getName]] {*}$tree_options
+    -clk_nets [list [$partition_net getName] [$register_net getName] [$apb getName]] -max_slew $::tree_max_slew \
+    {*}$tree_options
   estimate_parasitics -placement
 
   # delay the earlier tree at its root until the top's registers meet the partitions' latency at SS
