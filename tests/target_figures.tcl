@@ -90,12 +90,20 @@ proc unannotated_nets {} {
       -> whole part]} {
     error "no count of unannotated drivers in: [string range $report 0 200]"
   }
+  # a driver whose net reaches no load, such as a full adder's unused carry, has no wire and nothing to time, so
+  # extraction writes nothing for it
   set missing {}
   foreach name [regexp -all -inline {\S+} "$whole $part"] {
     set pin [get_pins -quiet $name]
-    if {$pin eq "" || [get_property $pin net] ne "NULL"} {
-      lappend missing $name
+    if {$pin ne "" && [get_property $pin net] eq "NULL"} continue
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne "" && [llength [get_pins -quiet -leaf -of_objects $net -filter "direction != output"]] == 0 &&
+          [llength [get_ports -quiet -of_objects $net]] == 0} {
+        continue
+      }
     }
+    lappend missing $name
   }
   return $missing
 }
