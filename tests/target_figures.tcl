@@ -82,24 +82,33 @@ proc read_corner_libraries {corner} {
   read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 }
 
-# driven nets that the parasitics leave out, wholly or in part. an output pin that drives no net, such as an adder's
-# unused carry, has nothing to annotate.
+# pins on a net and on the nets joined to it through the hierarchy, the driver among them
+proc connected_pin_count {net} {
+  set count 0
+  set pins [$net connected_pin_iterator]
+  while {[$pins has_next]} {
+    $pins next
+    incr count
+  }
+  $pins finish
+  return $count
+}
+
+# driven nets that the parasitics leave out, wholly or in part. an output pin that drives no net, or a net that
+# reaches no other pin, such as an adder's unused carry, has no wire and nothing to annotate.
 proc unannotated_nets {} {
   with_output_to_variable report {report_parasitic_annotation -report_unannotated}
   if {![regexp {Found \d+ unannotated drivers\.(.*)Found \d+ partially unannotated drivers\.(.*)$} $report \
       -> whole part]} {
     error "no count of unannotated drivers in: [string range $report 0 200]"
   }
-  # a driver whose net reaches no load, such as a full adder's unused carry, has no wire and nothing to time, so
-  # extraction writes nothing for it
   set missing {}
   foreach name [regexp -all -inline {\S+} "$whole $part"] {
     set pin [get_pins -quiet $name]
     if {$pin ne "" && [get_property $pin net] eq "NULL"} continue
     if {$pin ne ""} {
       set net [get_nets -quiet -of_objects $pin]
-      if {$net ne "" && [llength [get_pins -quiet -leaf -of_objects $net -filter "direction != output"]] == 0 &&
-          [llength [get_ports -quiet -of_objects $net]] == 0} {
+      if {$net ne "" && [connected_pin_count $net] == 1 && [llength [get_ports -quiet -of_objects $net]] == 0} {
         continue
       }
     }
