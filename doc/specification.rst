@@ -85,7 +85,8 @@ at 40,000 instances, but its 20,521 registers (seven queue entries of 263 bits
 and a granted data register per input, and the output registers) alone set it
 beyond that. It synthesized to 58,204 cells and routed to 90,378 with 5,756 hold
 buffers (runs table, run 36), so its planned size is 90,000. The top's own logic
-synthesized to 10,280 cells. Measured sizes are given under Outlines.
+synthesized to 10,280 cells, and to 10,281 with the repaired RTL. Measured
+sizes are given under Outlines.
 
 SRAM macros, clock gates and synchronizers are used only through the wrappers
 ``mtr_sram_128x64``, ``mtr_clock_gate`` and ``mtr_sync``.
@@ -818,9 +819,10 @@ Each port partition's core (148.99 x 95.85 um) holds its cells and SRAMs at
 um between the port columns and 11.96 and 11.98 um above and below the
 crossbar.
 
-The synthesized figures below are those of the first synthesis at SS, with
-SRAM macros included in the area. Routed figures are those of A0's final stage,
-run 86 for the partitions and run 101 for the top. The locked limits hold each level's
+The synthesized figures below are those of the repaired RTL's synthesis at SS,
+with SRAM macros included in the area. Routed figures are those of A0's final
+stage: run 139 for the port, run 86 for the crossbar, whose RTL and layout the
+repairs left as they were, and run 149 for the top. The locked limits hold each level's
 synthesized cells to a planned count of 130,000 for ``mtr_port``, 80,000 for
 ``mtr_crossbar`` and 40,000 for the top, twice each level's own estimate, so
 that no synthesis setting can fail the size check. The comparison with the
@@ -838,11 +840,11 @@ requirements' estimates is made here.
      - Utilization at the outline
    * - ``mtr_port``
      - about 65,000
-     - 49,283
-     - 7,791
-     - 61,470
-     - 245,880 (four copies)
-     - 62.9%
+     - 49,274
+     - 7,792
+     - 61,226
+     - 244,904 (four copies)
+     - 63.0%
    * - ``mtr_crossbar``
      - 40,000
      - 58,204
@@ -852,27 +854,27 @@ requirements' estimates is made here.
      - 60.0%
    * - ``dodger_mtr`` (own)
      - 20,000
-     - 10,280
-     - 5,038
-     - 29,578
-     - 29,578
-     - 63.8%
+     - 10,281
+     - 5,039
+     - 29,960
+     - 29,960
+     - 63.9%
    * - die
      - about 320,000
      -
      -
      -
-     - 362,534
+     - 361,940
      -
 
-The port partition is 5% under its estimate, since ``STREAMS`` moves its size in
+The port partition is 6% under its estimate, since ``STREAMS`` moves its size in
 steps of about 6,000 cells and 16 is the nearest match. The crossbar is more
 than twice its estimate. Its 20,521 registers (seven queue entries of 263 bits
 and a granted data register per input, and the output registers) are set by
 the link width and queue depth of the architecture, not by ``STREAMS``, and
 repair adds about 29,000 cells to its 58,204 synthesized ones, mostly buffers on
 the sixteen buses that cross it. The top is half again its estimate because
-every die port bit has an edge band register, and its 5,467 hold buffers (11.57%
+every die port bit has an edge band register, and its 5,437 hold buffers (11.56%
 of its own cell area) hold the die inputs against the derated clock insertion.
 Together the die holds about 13% more than the requirements' estimate. No logic
 is added to reach a size.
@@ -1010,12 +1012,17 @@ about 16 ps, until its registers' mean arrival matches the partitions' register
 latency at SS within 8 ps. A single tree over both balanced the registers behind
 13 levels of buffers, 510 ps at SS, and the 5% derates on that insertion left no
 window at the local inputs (below). With the clock pins at the centre and the two
-trees, the insertion delay at the top's registers is 428 ps at SS and 271 ps at
-FF (mean arrival, run 101).
+trees, the insertion delay at the top's registers is 425 ps at SS and 267 ps at
+FF (mean arrival, ``make targets`` in run 154).
 
 Edge band registers are kept within 30 ps of the mean clock arrival, because the
 die port budgets count from it. Clock slew at register pins stays within 60 ps at
-the typical corner. Each clock gate sits at the root of the group it drives.
+the typical corner. B0 keeps A0's clock trees and holds every pin to 80 ps at
+SS, so the top's tree aims at 45 ps: with the libraries' aim, one net of the
+register tree, whose loads sit in the channels above and below the crossbar, was
+routed over the crossbar and reached 83.7 ps at SS against 55 ps in the tree's
+own estimate (run 148). With the aim, the top's worst clock pin on the extracted
+wires is 59.4 ps at SS (run 149). Each clock gate sits at the root of the group it drives.
 SRAM clock pins are joined to the gated tree of their input after the tree is
 built. The falling-edge registers in the SRAM wrapper are falling-edge flops on
 the same tree, with no inverted branch. ``apb_pclk`` enters beside ``core_clk``
@@ -1080,7 +1087,8 @@ and one edge, is at most about 800 flops long, and never ends on a
 synchronizer's first stage. The synchronizers have no scan twin and are left
 out. Each partition has its own ``scan_in`` and ``scan_out`` ports, which the top
 routes to the die pins. The flop counts below are those of the routed netlists
-of run 86, as the stitching logged them.
+of runs 139 (port), 86 (crossbar) and 149 (top), as ``make scan-sim`` traced
+them in run 154.
 
 .. list-table::
    :header-rows: 1
@@ -1093,7 +1101,7 @@ of run 86, as the stitching logged them.
    * - ``mtr_port``
      - 16
      - ``scan_in[16e+15:16e]`` for edge e
-     - 7,791
+     - 7,792
      - 320 on each of two falling-edge chains (the SRAM input registers), at
        most 511 on each of 14 rising-edge chains
    * - ``mtr_crossbar``
@@ -1104,7 +1112,7 @@ of run 86, as the stitching logged them.
    * - ``dodger_mtr``
      - 8
      - ``scan_in[103:96]``
-     - 5,026
+     - 5,027
      - at most 706 on each of 7 ``core_clk`` chains, 87 on one ``apb_pclk``
        chain
 
@@ -1272,9 +1280,9 @@ SS against 29 ps in LVT). A project script measures the share at each level.
 
 Hold buffers stay under 7% of the design's cell area, counted over all levels
 together with each partition once a copy, as the requirements count it. A0 has
-2.01% and B0 B0_CHIP_HOLD (``make targets`` and ``make targets-b0`` on runs 101 and 104).
-Each level's own share is kept as a figure: 1.23% in the port partition and
-1.21% in the crossbar (run 86), and 11.57% of the top's own cell area (run 101), where
+2.06% and B0 2.11% (``make targets`` and ``make targets-b0`` in run 154).
+Each level's own share is kept as a figure: 1.28% in the port partition and
+1.21% in the crossbar, and 11.56% of the top's own cell area (run 154), where
 most cells are edge band registers and each die input needs about 40 ps of hold
 delay at FF against the derated insertion delay. The SRAM inputs need
 about 55 ps of hold and get half a cycle from the falling-edge launch. The

@@ -73,3 +73,23 @@ With ``scan_mode`` high the reset pins bypass their synchronizers, and ``apb_pre
 enable through logic. The shift constraints had the functional mode's 680 ps bound on the reset pins, while the clocks
 run at the 10 ns shift rate there. The bound is now one shift period. The flow times the functional mode only, so
 the margin of this path in release 1.0 was not held by any repair.
+
+Top clock tree for B0
+---------------------
+
+B0 freezes A0's clock trees and holds every pin to 80 ps at SS. Every round of the top's B0 ECO on run 141 failed
+sign-off's electrical check on one clock pin (run 148):
+
+::
+
+   fail slew/func/SS: 1 pins over; worst clkbuf_7_1__f_register_clock/A 0.08369 ns (at most 0.08)
+
+The net ``clknet_6_0_0_register_clock`` runs from a BUFx12f left of the crossbar to two tree buffers in the channels
+below and above it. The router took it down the left channel, along the lower channel and up over the crossbar on M7,
+193 um in all, where the tree had estimated 55 ps. On the flow's extraction the pin read 84.3 ps; a BUFx16f or BUFx24
+in place of the driver gave 81.1 and 79.2 ps, since the wire, not the driver, sets the edge. The next tree buffer input of
+the top read 71.3 ps. Two trees were built from run 141's placement (run 149): one with at most 60 um between
+its cells, which left setup at -6.7 ps in the seventh of eight rounds and was stopped, and one aimed at 45 ps of
+slew, whose 5,263 clock pins are all within 59.4 ps at SS and which sign-off's slack and electrical checks pass at
++0.7 and +3.1 ps. The top's clock tree now takes that aim (commit 62e6875), and its first B0 round passes both
+checks (run 150).
