@@ -1,19 +1,19 @@
 name,figure,value
 dodger_mtr,bench_cycles,10816
 dodger_mtr,bench_output_gbps,376.5
-dodger_mtr,cell_area_um2,3878.63
+dodger_mtr,cell_area_um2,3917.47
 dodger_mtr,core_area_um2,130899
 dodger_mtr,die_area_um2,131682
 dodger_mtr,excepted_endpoints,744
 dodger_mtr,exceptions,18
-dodger_mtr,hold_slack_ns,0.002517
-dodger_mtr,max_delays_ns,0.68
+dodger_mtr,hold_slack_ns,0.003092
+dodger_mtr,max_delays_ns,10.68
 dodger_mtr,period_ns,0.68
-dodger_mtr,power_mw,520.193
-dodger_mtr,setup_slack_ns,0.002778
-dodger_mtr,synth_cells,10275
-dodger_mtr,timed_endpoints,34173
-dodger_mtr,wire_length_um,549814
+dodger_mtr,power_mw,518.499
+dodger_mtr,setup_slack_ns,0.000682
+dodger_mtr,synth_cells,10276
+dodger_mtr,timed_endpoints,34177
+dodger_mtr,wire_length_um,551890
 dodger_mtr_b0,bench_cycles,10816
 dodger_mtr_b0,bench_output_gbps,376.5
 dodger_mtr_b0,cell_area_um2,3879.84
@@ -77,17 +77,17 @@ mtr_port,timed_endpoints,34718
 mtr_port,wire_length_um,466097
 mtr_port_b0,bench_cycles,10816
 mtr_port_b0,bench_output_gbps,376.5
-mtr_port_b0,cell_area_um2,7845
+mtr_port_b0,cell_area_um2,7771.72
 mtr_port_b0,core_area_um2,14280.3
 mtr_port_b0,die_area_um2,14545.9
-mtr_port_b0,eco_changed_pct,0.829896
-mtr_port_b0,eco_moved_pct,0.709715
+mtr_port_b0,eco_changed_pct,0.543328
+mtr_port_b0,eco_moved_pct,0.345902
 mtr_port_b0,excepted_endpoints,32
 mtr_port_b0,exceptions,6
-mtr_port_b0,hold_slack_ns,0.001286
+mtr_port_b0,hold_slack_ns,0.001303
 mtr_port_b0,period_ns,0.68
-mtr_port_b0,power_mw,113.483
-mtr_port_b0,setup_slack_ns,0.011157
-mtr_port_b0,synth_cells,49275
-mtr_port_b0,timed_endpoints,34714
-mtr_port_b0,wire_length_um,507369
+mtr_port_b0,power_mw,113.098
+mtr_port_b0,setup_slack_ns,0.016176
+mtr_port_b0,synth_cells,49266
+mtr_port_b0,timed_endpoints,34718
+mtr_port_b0,wire_length_um,467394
