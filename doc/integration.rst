@@ -8,12 +8,14 @@ of its quad), an APB3 slave, the scan ports and one supply. It runs at 1.47 GHz
 (680 ps) at SS, 0.63 V, 100 C. Its ports and registers are specified in the
 interface specification, and its design in the specification.
 
-Two revisions are handed over, both built by run 132, one ``make signoff`` from
-a clean checkout, which also ran every level's whole sign-off (the crossbar's B0
-run again as run 133). A0 is the routed layout, the same in every recorded
-figure as that of run 111. B0 is a hold and transition ECO on A0's layouts, the
-same as runs 117 to 119. B0 keeps A0's outline, pins, macros and clock trees, so
-a chip floorplan made for A0 takes B0 unchanged.
+Two revisions are handed over, built from the repaired RTL in one build folder.
+A0 is the routed layout: the port of run 139, the crossbar of release 1.0,
+whose RTL did not change, and the top of run 149. B0 is a hold and transition
+ECO on A0's layouts (runs 148 and 150). The whole sign-off runs are runs 145,
+148 and 151 for A0 and runs 148 and 153 for B0's partitions; B0's top has
+passed sign-off's slack and electrical checks, and its whole run has not been
+made. B0 keeps A0's outline, pins, macros and clock trees, so a chip floorplan
+made for A0 takes B0 unchanged.
 
 Views
 =====
@@ -133,8 +135,9 @@ band and lies within 37 um of a die corner. The APB port, both clocks and resets
 and the scan pins stand at the middle of the west edge. Positions along the
 north and south edges are measured from the west edge, and along the east and
 west edges from the south edge. The table is read from the routed DEF of run 111,
-whose pins run 132 repeats. B0's pins are A0's, which sign-off's frozen check
-confirms at every level (runs 132 and 133).
+whose pins the top of run 149 repeats. B0's pins are A0's, which sign-off's
+frozen check confirms in both partitions (runs 148 and 153); the top's frozen
+check belongs to its B0 whole run, not yet made.
 
 .. list-table::
    :header-rows: 1
@@ -314,29 +317,29 @@ activity.
      - Share
      - Source
    * - ``mtr_port``, each copy
-     - 113.4 mW
-     - 0.80%
-     - 0.90%
+     - 113.0 mW
+     - 0.59%
+     - 0.54%
      - 1%
-     - run 132
+     - run 145
    * - ``mtr_crossbar``
      - 34.7 mW
      - 0.39%
      - 0.38%
      - 1%
-     - run 132
+     - run 148
    * - top, at sign-off
-     - 520.2 mW for the die
-     - 5.50% (open, the tool's row)
-     - 4.86%
+     - 518.5 mW for the die
+     - 5.49% (open, the tool's row)
+     - 4.84%
      - 2%
-     - run 132
+     - run 151
    * - top, partitions spread over their pins
      -
-     - 1.67%
-     - 1.43%
+     - 1.65%
+     - 1.40%
      - 2%
-     - ``make top-ir`` in run 132
+     - ``make top-ir`` in run 154
 
 Clocks
 ======
@@ -359,23 +362,23 @@ west region. Shift mode uses the same pins and trees. B0 keeps A0's trees.
    * - ``core_clk``
      - 680 ps
      - 10 ns
-     - 420.6 ps
-     - 323.0 ps
-     - 267.3 ps
+     - 416.4 ps
+     - 318.9 ps
+     - 263.8 ps
    * - ``apb_pclk``
      - 10 ns, asynchronous
      - 10 ns
-     - 75.0 ps
-     - 55.0 ps
-     - 44.0 ps
+     - 77.0 ps
+     - 57.2 ps
+     - 46.4 ps
 
 The arrivals are sign-off's, midway between early and late, at the register that
 it takes as the reference of each corner, the one nearest the mean arrival at
-the top's registers (run 114, A0). The port budgets count from that register's
-clock. B0's reference registers are others, with arrivals within 0.1 ps of A0's:
-420.5 ps at SS, 322.9 ps at TT and 267.2 ps at FF (sign-off's timing checks on
-the last round of run 119). The layout flow's figures for ``core_clk`` on its
-own extraction, without derates, are below (runs 111 and 132, ``make targets``).
+the top's registers (run 151, A0). The port budgets count from that register's
+clock. B0's reference registers are others, with arrivals within 0.03 ps of
+A0's (sign-off's timing checks on the last round of run 150). The layout flow's
+figures for ``core_clk`` on its own extraction, without derates, are below
+(``make targets`` in run 154).
 
 .. list-table::
    :header-rows: 1
@@ -383,23 +386,23 @@ own extraction, without derates, are below (runs 111 and 132, ``make targets``).
    * - Registers
      - SS
      - FF
-   * - The top's own, 4,943
-     - 421.0 to 435.8 ps, mean 428.3 ps
-     - 263.5 to 274.9 ps, mean 270.5 ps
+   * - The top's own, 4,944
+     - 416.2 to 431.0 ps, mean 424.9 ps
+     - 257.1 to 272.8 ps, mean 267.2 ps
    * - ``mtr_port`` copies, at the clock pin
-     - 207.4 to 208.7 ps
-     - 131.9 to 140.4 ps
+     - 206.0 to 207.3 ps
+     - 132.8 to 137.1 ps
    * - ``mtr_port``, mean from the clock pin
-     - 217.0 ps
-     - 126.9 ps
+     - 231.3 ps
+     - 136.0 ps
    * - ``mtr_crossbar``, at the clock pin
-     - 168.2 ps
-     - 109.8 ps
+     - 169.2 ps
+     - 112.3 ps
    * - ``mtr_crossbar``, mean from the clock pin
      - 278.1 ps
      - 165.6 ps
 
-Each partition's registers lie within 18.1 ps of the top's mean at SS and 11.6
+Each partition's registers lie within 22.3 ps of the top's mean at SS and 10.7
 ps at FF. ``apb_pclk`` must never be faster than ``core_clk``, because the APB
 slave relies on that after its own reset. Jitter of ``core_clk`` must fit in
 the 20 ps of setup uncertainty.
@@ -518,13 +521,14 @@ late and uses a credit in the cycle in which it arrives.
 Scan
 ====
 
-The router has 104 scan chains and 56,711 scan flops, with ``scan_in[i]``
+The router has 104 scan chains and 56,716 scan flops, with ``scan_in[i]``
 feeding chain i and ``scan_out[i]`` ending it. Chains stay within one level,
 one clock and one edge of the clock. Each flop feeds the next from its inverted
 output, so a chain with an odd number of flops delivers its input inverted. The
 12 synchronizer flops of the top are in no chain, and the SRAM macros have no
 test logic of their own. The table gives the chains of the routed netlists of
-runs 111 and 132, as ``make scan-sim`` traced and shifted them.
+the repaired design (the port of run 139, the crossbar of run 111 and the top of
+run 149), as ``make scan-sim`` traced and shifted them in run 154.
 
 .. list-table::
    :header-rows: 1
@@ -545,8 +549,8 @@ runs 111 and 132, as ``make scan-sim`` traced and shifted them.
      - ``mtr_port``
      - ``core_clk`` rising
      - 1 per copy
-     - 508
-     - no
+     - 509
+     - yes
    * - 16e+14, 16e+15
      - ``mtr_port`` (SRAM input registers)
      - ``core_clk`` falling
@@ -575,8 +579,8 @@ runs 111 and 132, as ``make scan-sim`` traced and shifted them.
      - top
      - ``core_clk`` rising
      - 1
-     - 703
-     - yes
+     - 704
+     - no
    * - 103
      - top
      - ``apb_pclk`` rising
@@ -620,49 +624,52 @@ plan. The figures are sign-off's, from the runs named.
      - 20 ps
      - 20 ps
    * - Outline, pins, macros, clock trees
-     - run 111
-     - A0's, unchanged (frozen check, runs 132 and 133)
+     - runs 139, 148 (crossbar, as release 1.0) and 149
+     - A0's, unchanged in both partitions (frozen check, runs 148 and 153);
+       the top's frozen check belongs to its whole run, not yet made
    * - Logic
      - equivalent to the RTL
-     - equivalent to the RTL
+     - equivalent to the RTL in both partitions; the top's not yet checked
    * - Cells added and resized, share of the level's instances
      -
-     - port 104 and 407 (0.83%), crossbar 108 and 830 (1.08%), top 0 and 196 (0.66%), against a
-       limit of 4%
+     - port 63 and 270 (0.54%), crossbar 108 and 830 (1.08%), top 2 and 75 (0.20%,
+       the ECO's own count), against a limit of 4%
    * - Existing cells moved
      -
-     - port 437 (0.71%), crossbar 387 (0.44%), top 117 (0.40%), against a limit of 2%
+     - port 212 (0.35%), crossbar 387 (0.44%), top 105 (0.27%, the ECO's own
+       count), against a limit of 2%
    * - Placed cells
-     - port 61,470, crossbar 87,076, top 29,578
-     - port 61,574, crossbar 87,184, top 29,578
+     - port 61,226, crossbar 87,076, top 29,960
+     - port 61,289, crossbar 87,184, top 29,962
    * - Worst setup at SS
-     - port +14.8 ps, crossbar +20.1 ps, top +2.8 ps
-     - port +11.2 ps, crossbar +21.0 ps, top +1.2 ps
+     - port +16.7 ps, crossbar +20.1 ps, top +0.7 ps
+     - port +16.2 ps, crossbar +21.0 ps, top +1.5 ps
    * - Worst hold at FF
-     - port +1.4 ps, crossbar +2.3 ps, top +2.5 ps
-     - port +1.3 ps, crossbar +3.0 ps, top +0.8 ps
+     - port +1.7 ps, crossbar +2.3 ps, top +3.1 ps
+     - port +1.3 ps, crossbar +3.0 ps, top +0.6 ps
    * - Worst transition
-     - port 96.2 ps, crossbar 96.9 ps, top 94.0 ps
-     - port 79.1 ps, crossbar 76.1 ps, top 77.0 ps
+     - port 95.0 ps, crossbar 96.9 ps, top 94.5 ps
+     - port 76.1 ps, crossbar 76.1 ps, top 75.9 ps
    * - Sign-off verdict
-     - port PASS, crossbar PASS, top OPEN on IR drop alone, the tool's row,
-       so the top is not signed off (run 132)
-     - port PASS (run 132), crossbar PASS (run 133), top OPEN on IR drop
-       alone, the tool's row, so the top is not signed off (run 132)
+     - port PASS (run 145), crossbar PASS (run 148), top OPEN on IR drop
+       alone, the tool's row, so the top is not signed off (run 151)
+     - port PASS (run 148), crossbar PASS (run 153), top's whole run not
+       made, so the top is not signed off (its slack and electrical checks
+       pass, run 150)
 
-The figures are from run 132, and from run 133 for B0's crossbar; each equals
-that of the earlier runs 112 to 127 on the same layouts. Hold uncertainty and
-transition are the only constraint changes, and both come from
-``constraints/b0.sdc``, read after each mode's own constraints.
+The figures are from those runs. Hold uncertainty and transition are the only
+constraint changes, and both come from ``constraints/b0.sdc``, read after each
+mode's own constraints. B0 keeps A0's clock trees, so the top's tree is built
+for B0's 80 ps: its worst clock pin is 59.4 ps at SS on the flow's extraction
+(run 149).
 
 Open items
 ==========
 
 The pending list of sign-off holds three rows, all on the top's static IR
-drop, and no other check is open at any level of either revision. Both
-partitions of both revisions are SIGNOFF PASS, and the top of each revision is
-SIGNOFF OPEN on its IR drop alone (run 132), so it is not signed off. Pin names
-are the die's.
+drop. Both partitions of both revisions are SIGNOFF PASS. A0's top is SIGNOFF
+OPEN on its IR drop alone (run 151), so it is not signed off, and B0's top has
+not had its whole run. Pin names are the die's.
 
 .. list-table::
    :header-rows: 1
@@ -675,37 +682,43 @@ are the die's.
      - Source
    * - Top IR drop at sign-off
      - both
-     - 5.50% on ``VDD`` and 4.86% on ``VSS`` at ``u_port_west`` (B0 5.51%
-       and 4.86%), against the top's 2%; 6.31% with the port's 0.80%,
-       against 3%
-     - The analysis draws each port's 113.4 mW at the middle of each of its
-       18 M6 supply straps, one column across the port: 4.10 of the 5.50
-       points lie in the port's own M6 pin. The project's check with the
-       current drawn along the pins reads 1.67% and 1.43%, and 2.47% and
-       2.33% with the port.
-     - run 132, ``make top-ir``, ``make ir-path``
+     - 5.49% on ``VDD`` and 4.84% on ``VSS`` at ``u_port_west`` (A0),
+       against the top's 2%; 6.08% with the port's 0.59%, against 3%
+     - The analysis draws each port's 113.0 mW at the middle of each of its
+       18 M6 supply straps, one column across the port: 4.08 of the 5.48
+       points that the path split counts lie in the port's own M6 pin. The
+       project's check with the current drawn along the pins reads 1.65% and
+       1.40%, and 2.24% and 1.94% with the port.
+     - run 151; ``make top-ir`` and ``make ir-path`` in run 154
+   * - Top's whole B0 sign-off
+     - B0
+     - not made
+     - It must follow B0's crossbar run, whose report its levels, power and
+       IR checks read; that run was stopped once by the kernel's
+       out-of-memory killer (run 152) and ended too late for the top's.
+     - runs 150, 152, 153
    * - Hold buffers of the top's own cells
      - A0
-     - 11.57% of the top's own cell area; 2.01% over the chip, against
+     - 11.56% of the top's own cell area; 2.06% over the chip, against
        under 7%
      - Each die input needs about 40 ps of hold delay at FF against the
        derated insertion delay, and the top's own cells are mostly edge
        registers. The requirement counts the design's cell area, all
        levels together.
-     - runs 111 and 132, ``make targets``
+     - ``make targets`` in run 154
    * - Hold buffers of the top's own cells
      - B0
-     - 11.58% of the top's own cell area; 2.05% over the chip
+     - 11.57% of the top's own cell area; 2.11% over the chip
      - As in A0.
-     - runs 117 to 119 and 132, ``make targets-b0``
+     - ``make targets-b0`` in run 154
    * - Narrowest die-input windows
-     - B0
-     - setup +1.2 ps and hold +0.8 ps at the die inputs, the top's
-       worst ends
+     - both
+     - A0 setup +0.7 ps at ``local_south_in_data[210]``; B0 setup +1.5 ps
+       and hold +0.6 ps, the top's worst ends
      - B0's 4 ps of extra hold uncertainty narrows the window between the
        input delay at SS and hold at FF, and the capture registers' clocks
        are frozen.
-     - run 132
+     - runs 150 and 151
    * - SRAM timing
      - both
      - every path through an SRAM
