@@ -1545,6 +1545,38 @@ module dodger_mtr_tb;
     drain();
     check_open_streams();
     check_counters();
+
+    // the branch counters of the north port's local and array inputs over their whole loaded range
+    foreach (open_input[k]) begin
+      close_stream(open_input[k], open_stream_id[k]);
+    end
+    counter_ranges(4, 24);
+    counter_ranges(0, 24);
+  endtask
+
+  // Every stream of input i forks to all eight outputs, with downstream stream s and a downstream region of 128
+  // flits, the most that configuration rule 3 allows; these take every (output, downstream stream) pair, so no
+  // other stream may have a fork mask. With the receivers stalled each counter falls from 128 by the flits sent,
+  // and climbs back once they are freed: increments then give every value from 128 less the flits sent up to 128,
+  // so every bit of each branch counter's incremented value is seen at 0 and at 1 (127 and 128). Every CREDIT
+  // word must then read 128 again.
+  task automatic counter_ranges(int i, int flits);
+    for (int s = 0; s < STREAMS; s++) begin
+      open_stream(i, s, 8'hff, 8 * s, 8, s, 128);
+      for (int o = 0; o < PORTS; o++) begin
+        receive_stall[o][s] = 1;
+      end
+    end
+    for (int s = 0; s < STREAMS; s++) begin
+      send(i, s, flits);
+    end
+    wait_senders();
+    settle();
+    drain();
+    for (int s = 0; s < STREAMS; s++) begin
+      check_stream(i, s);
+      close_stream(i, s);
+    end
   endtask
 
   task automatic open_reset_streams();
