@@ -49,3 +49,32 @@ $(BENCH_SIM_DIR)/output7_fixed_priority_rejected.ok: $(BENCH_SIM_SOURCES) tests/
 	touch $@
 
 bench: $(BENCH_SIM_DIR)/output7_fixed_priority_rejected.ok
+
+# one bit of one branch counter's increment stuck at 0, applied to the RTL by a sed script that must change exactly
+# one line: the run must fail on the first read of that counter's CREDIT word (input 4, stream 5, branch 2) in the
+# counter ranges of test=regions
+$(BENCH_SIM_DIR)/credit_up_bit_stuck_rejected.ok: $(BENCH_SIM_SOURCES) tests/cases/credit_up_bit_stuck.sed \
+    tools/bench_sim.mk
+	@rm -f $@
+	@mkdir -p $(BENCH_SIM_DIR)
+	@sed -f tests/cases/credit_up_bit_stuck.sed rtl/mtr_port_branch_credit.sv \
+	  > $(BENCH_SIM_DIR)/credit_up_bit_stuck.sv; \
+	changed=$$(diff rtl/mtr_port_branch_credit.sv $(BENCH_SIM_DIR)/credit_up_bit_stuck.sv | grep -c '^>'); \
+	if [ "$$changed" != 1 ]; then echo "tests/cases/credit_up_bit_stuck.sed changed $$changed lines, not 1"; exit 1; fi; \
+	timeout $(BENCH_SIM_TIMEOUT) poppy sim --threads 2 --timescale 1ns/1ps --top dodger_mtr_tb \
+	  -v $(BENCH_SIM_CELLS) \
+	  $(patsubst rtl/mtr_port_branch_credit.sv,$(BENCH_SIM_DIR)/credit_up_bit_stuck.sv,$(BENCH_SIM_SOURCES)) \
+	  +test=regions +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_SIM_DIR)/credit_up_bit_stuck.log 2>&1; \
+	verdict=$$(grep -v '^- ' $(BENCH_SIM_DIR)/credit_up_bit_stuck.log | tail -1); \
+	if [ "$$verdict" != "BENCH FAIL" ]; then \
+	  echo "tests/cases/credit_up_bit_stuck.sed was not rejected"; \
+	  tail -20 $(BENCH_SIM_DIR)/credit_up_bit_stuck.log; \
+	  exit 1; \
+	fi; \
+	grep -m1 "^ERROR" $(BENCH_SIM_DIR)/credit_up_bit_stuck.log | grep -q "read of 82a8: " || \
+	  { grep -m5 "^ERROR" $(BENCH_SIM_DIR)/credit_up_bit_stuck.log; exit 1; }; \
+	echo "tests/cases/credit_up_bit_stuck.sed rejected:" \
+	  "$$(grep -m1 '^ERROR' $(BENCH_SIM_DIR)/credit_up_bit_stuck.log)"; \
+	touch $@
+
+bench: $(BENCH_SIM_DIR)/credit_up_bit_stuck_rejected.ok
