@@ -16,21 +16,21 @@ dodger_mtr,timed_endpoints,34177
 dodger_mtr,wire_length_um,551890
 dodger_mtr_b0,bench_cycles,10816
 dodger_mtr_b0,bench_output_gbps,376.5
-dodger_mtr_b0,cell_area_um2,3879.84
+dodger_mtr_b0,cell_area_um2,3919.29
 dodger_mtr_b0,core_area_um2,130899
 dodger_mtr_b0,die_area_um2,131682
-dodger_mtr_b0,eco_changed_pct,0.662655
-dodger_mtr_b0,eco_moved_pct,0.395564
+dodger_mtr_b0,eco_changed_pct,0.256992
+dodger_mtr_b0,eco_moved_pct,0.350444
 dodger_mtr_b0,excepted_endpoints,744
 dodger_mtr_b0,exceptions,18
-dodger_mtr_b0,hold_slack_ns,0.000787
-dodger_mtr_b0,max_delays_ns,0.68
+dodger_mtr_b0,hold_slack_ns,0.000624
+dodger_mtr_b0,max_delays_ns,10.68
 dodger_mtr_b0,period_ns,0.68
-dodger_mtr_b0,power_mw,520.482
-dodger_mtr_b0,setup_slack_ns,0.001166
-dodger_mtr_b0,synth_cells,10275
-dodger_mtr_b0,timed_endpoints,34173
-dodger_mtr_b0,wire_length_um,549842
+dodger_mtr_b0,power_mw,518.854
+dodger_mtr_b0,setup_slack_ns,0.001474
+dodger_mtr_b0,synth_cells,10276
+dodger_mtr_b0,timed_endpoints,34177
+dodger_mtr_b0,wire_length_um,551914
 mtr_crossbar,bench_cycles,10816
 mtr_crossbar,bench_output_gbps,376.5
 mtr_crossbar,cell_area_um2,15374.4
