@@ -12,10 +12,9 @@ Two revisions are handed over, built from the repaired RTL in one build folder.
 A0 is the routed layout: the port of run 139, the crossbar of release 1.0,
 whose RTL did not change, and the top of run 149. B0 is a hold and transition
 ECO on A0's layouts (runs 148 and 150). The whole sign-off runs are runs 145,
-148 and 151 for A0 and runs 148 and 153 for B0's partitions; B0's top has
-passed sign-off's slack and electrical checks, and its whole run has not been
-made. B0 keeps A0's outline, pins, macros and clock trees, so a chip floorplan
-made for A0 takes B0 unchanged.
+148 and 151 for A0 and runs 148, 153 and 156 for B0. B0 keeps A0's outline,
+pins, macros and clock trees, so a chip floorplan made for A0 takes B0
+unchanged.
 
 Views
 =====
@@ -136,8 +135,7 @@ and the scan pins stand at the middle of the west edge. Positions along the
 north and south edges are measured from the west edge, and along the east and
 west edges from the south edge. The table is read from the routed DEF of run 111,
 whose pins the top of run 149 repeats. B0's pins are A0's, which sign-off's
-frozen check confirms in both partitions (runs 148 and 153); the top's frozen
-check belongs to its B0 whole run, not yet made.
+frozen check confirms at every level (runs 148, 153 and 156).
 
 .. list-table::
    :header-rows: 1
@@ -625,19 +623,19 @@ plan. The figures are sign-off's, from the runs named.
      - 20 ps
    * - Outline, pins, macros, clock trees
      - runs 139, 148 (crossbar, as release 1.0) and 149
-     - A0's, unchanged in both partitions (frozen check, runs 148 and 153);
-       the top's frozen check belongs to its whole run, not yet made
+     - A0's, unchanged at every level (frozen check, runs 148, 153 and 156)
    * - Logic
      - equivalent to the RTL
-     - equivalent to the RTL in both partitions; the top's not yet checked
+     - equivalent to the RTL at every level (equiv check, runs 148, 153 and
+       156)
    * - Cells added and resized, share of the level's instances
      -
-     - port 63 and 270 (0.54%), crossbar 108 and 830 (1.08%), top 2 and 75 (0.20%,
-       the ECO's own count), against a limit of 4%
+     - port 63 and 270 (0.54%), crossbar 108 and 830 (1.08%), top 2 and 75
+       (0.26%), against a limit of 4%
    * - Existing cells moved
      -
-     - port 212 (0.35%), crossbar 387 (0.44%), top 105 (0.27%, the ECO's own
-       count), against a limit of 2%
+     - port 212 (0.35%), crossbar 387 (0.44%), top 105 (0.35%), against a
+       limit of 2%
    * - Placed cells
      - port 61,226, crossbar 87,076, top 29,960
      - port 61,289, crossbar 87,184, top 29,962
@@ -653,9 +651,8 @@ plan. The figures are sign-off's, from the runs named.
    * - Sign-off verdict
      - port PASS (run 145), crossbar PASS (run 148), top OPEN on IR drop
        alone, the tool's row, so the top is not signed off (run 151)
-     - port PASS (run 148), crossbar PASS (run 153), top's whole run not
-       made, so the top is not signed off (its slack and electrical checks
-       pass, run 150)
+     - port PASS (run 148), crossbar PASS (run 153), top OPEN on IR drop
+       alone, the tool's row, so the top is not signed off (run 156)
 
 The figures are from those runs. Hold uncertainty and transition are the only
 constraint changes, and both come from ``constraints/b0.sdc``, read after each
@@ -667,9 +664,9 @@ Open items
 ==========
 
 The pending list of sign-off holds three rows, all on the top's static IR
-drop. Both partitions of both revisions are SIGNOFF PASS. A0's top is SIGNOFF
-OPEN on its IR drop alone (run 151), so it is not signed off, and B0's top has
-not had its whole run. Pin names are the die's.
+drop. Both partitions of both revisions are SIGNOFF PASS. Each revision's top
+is SIGNOFF OPEN on its IR drop alone (runs 151 and 156), so neither top is
+signed off. Pin names are the die's.
 
 .. list-table::
    :header-rows: 1
@@ -682,21 +679,15 @@ not had its whole run. Pin names are the die's.
      - Source
    * - Top IR drop at sign-off
      - both
-     - 5.49% on ``VDD`` and 4.84% on ``VSS`` at ``u_port_west`` (A0),
-       against the top's 2%; 6.08% with the port's 0.59%, against 3%
+     - 5.49% on ``VDD`` and 4.84% on ``VSS`` at ``u_port_west`` (A0;
+       B0 5.49% and 4.85% at the same nodes), against the top's 2%; 6.08%
+       with the port's 0.59%, against 3%
      - The analysis draws each port's 113.0 mW at the middle of each of its
        18 M6 supply straps, one column across the port: 4.08 of the 5.48
        points that the path split counts lie in the port's own M6 pin. The
        project's check with the current drawn along the pins reads 1.65% and
        1.40%, and 2.24% and 1.94% with the port.
-     - run 151; ``make top-ir`` and ``make ir-path`` in run 154
-   * - Top's whole B0 sign-off
-     - B0
-     - not made
-     - It must follow B0's crossbar run, whose report its levels, power and
-       IR checks read; that run was stopped once by the kernel's
-       out-of-memory killer (run 152) and ended too late for the top's.
-     - runs 150, 152, 153
+     - runs 151 and 156; ``make top-ir`` and ``make ir-path`` in run 154
    * - Hold buffers of the top's own cells
      - A0
      - 11.56% of the top's own cell area; 2.06% over the chip, against
@@ -718,7 +709,7 @@ not had its whole run. Pin names are the die's.
      - B0's 4 ps of extra hold uncertainty narrows the window between the
        input delay at SS and hold at FF, and the capture registers' clocks
        are frozen.
-     - runs 150 and 151
+     - runs 151 and 156
    * - SRAM timing
      - both
      - every path through an SRAM

@@ -92,4 +92,5 @@ the top read 71.3 ps. Two trees were built from run 141's placement (run 149): o
 its cells, which left setup at -6.7 ps in the seventh of eight rounds and was stopped, and one aimed at 45 ps of
 slew, whose 5,263 clock pins are all within 59.4 ps at SS and which sign-off's slack and electrical checks pass at
 +0.7 and +3.1 ps. The top's clock tree now takes that aim (commit 62e6875), and its first B0 round passes both
-checks (run 150).
+checks (run 150). B0's whole run on that top (run 156) passes every check but IR drop, the tool's row as in A0: its
+worst pin is ``u_port_west/local_in_data[118]`` at 75.9 ps, and its clock trees are A0's (frozen check).
