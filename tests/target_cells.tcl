@@ -62,7 +62,7 @@ if {$cells == 0 || [llength $unknown]} {
 }
 set slvt [expr {100.0 * [dict get $flavors SL] / $cells}]
 figure slvt_pct [format %.2f $slvt]
-verdict slvt [expr {$slvt <= 28.0}] [format "%.2f%% of %d standard cells are SLVT (at most 28%%)" $slvt $cells]
+limit slvt [expr {$slvt <= 28.0}] [format "%.2f%% of %d standard cells are SLVT (at most 28%%)" $slvt $cells]
 
 # the hold-buffer budget holds over the whole design, all levels together, so a level's own share is a figure only
 set hold [expr {100.0 * $hold_area / $cell_area}]
@@ -108,8 +108,8 @@ if {$level eq "dodger_mtr"} {
   set hold [expr {100.0 * $chip_hold / $chip_area}]
   figure chip_slvt_pct [format %.2f $slvt]
   figure chip_hold_buffers_pct [format %.2f $hold]
-  verdict chip_slvt [expr {$slvt <= 28.0}] [format "%.2f%% of %d standard cells of the chip are SLVT" $slvt $chip_cells]
-  verdict chip_hold_buffers [expr {$hold < 7.0}] \
+  limit chip_slvt [expr {$slvt <= 28.0}] [format "%.2f%% of %d standard cells of the chip are SLVT" $slvt $chip_cells]
+  limit chip_hold_buffers [expr {$hold < 7.0}] \
     [format "hold buffers are %.2f%% of %.1f um2 of standard cells in the chip" $hold $chip_area]
 }
 

@@ -73,7 +73,7 @@ set widest [tcl::mathfunc::max {*}$widths]
 set narrowest [tcl::mathfunc::min {*}$widths]
 figure channels [llength $widths]
 figure channel_widest_um [format %.3f $widest]
-verdict channels [expr {$widest <= 12.0 && $narrowest > 0}] \
+limit channels [expr {$widest <= 12.0 && $narrowest > 0}] \
   [format "%d channels, %.3f to %.3f um wide (at most 12 um)" [llength $widths] $narrowest $widest]
 
 finish

@@ -99,7 +99,7 @@ dict for {master arrivals} $macro_arrivals {
 }
 
 # every register within 30 ps of the mean arrival, which the port budgets count from, allows 60 ps between two
-verdict skew_$suffix [expr {$skew <= 60.0}] \
+limit skew_$suffix [expr {$skew <= 60.0}] \
   [format "%s: %d registers at %.1f to %.1f ps (mean %.1f), skew %.1f ps (at most 60)" \
     $corner [llength $flops] $earliest $latest $mean $skew]
 
@@ -134,7 +134,7 @@ if {$level eq "dodger_mtr"} {
   if {[llength $missing]} {
     verdict balance_$suffix 0 "not measured: $missing"
   } else {
-    verdict balance_$suffix [expr {abs($worst) <= 30.0}] \
+    limit balance_$suffix [expr {abs($worst) <= 30.0}] \
       [format "%s: partition registers up to %+.1f ps from the top's mean (within 30)" $corner $worst]
   }
 }

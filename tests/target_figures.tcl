@@ -15,6 +15,34 @@ proc verdict {name ok text} {
   }
 }
 
+# a target measured against its limit. where it misses and signoff/pending holds a row of its name, the miss is a
+# listed one: it prints MISS with its figure and does not fail the check, as sign-off's OPEN does for its own rows.
+# PENDING names another list, and the bad inputs of tests/cases run with an empty one. a target that could not be
+# measured takes verdict, which fails whether it is listed or not
+proc pending_rows {} {
+  set path [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
+  set rows {}
+  if {$path ne ""} {
+    set channel [open $path]
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^(\S+)\s} $line -> key] && ![string match #* $key]} {
+        lappend rows $key
+      }
+    }
+    close $channel
+  }
+  return $rows
+}
+
+proc limit {name ok text} {
+  if {!$ok && $name in [pending_rows]} {
+    puts "MISS $name: $text (listed in signoff/pending)"
+    lappend ::figure_lines "$name MISS"
+    return
+  }
+  verdict $name $ok $text
+}
+
 # the figures file is written last, so that a check that stops half way leaves none behind
 proc finish {} {
   if {[info exists ::env(FIGURES)]} {

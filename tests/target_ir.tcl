@@ -76,7 +76,7 @@ foreach net [dict keys [dict get $drops dodger_mtr]] {
   puts [format "  %s: top %.3f%% and worst partition %.3f%%, %.3f%% in all" $net $top $partition $sum]
   set worst [expr {max($worst, $sum)}]
 }
-verdict ir_share [expr {$worst <= 3.0}] \
+limit ir_share [expr {$worst <= 3.0}] \
   [format "%.3f%% on the worst rail, top and worst partition added (at most 3%%)" $worst]
 
 finish

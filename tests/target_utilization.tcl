@@ -42,7 +42,7 @@ set starting {mtr_port 63.0 mtr_crossbar 60.0}
 if {$stage eq "start"} {
   set target [dict get $starting $level]
   figure utilization_target_pct $target
-  verdict utilization_start [expr {abs($utilization - $target) <= 1.0}] \
+  limit utilization_start [expr {abs($utilization - $target) <= 1.0}] \
     [format "%.2f%% of the core at the start (target %.0f%%, within 1 point)" $utilization $target]
 } else {
   puts [format "FIGURE utilization_%s: %.2f%% of the core, which no target bounds" $stage $utilization]

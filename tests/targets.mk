@@ -4,26 +4,28 @@ TARGETS_OUT = build/targets
 FLAT_OUT = build/flat
 TOP_IR_OUT = build/top_ir
 
-# a check writes its log and figures under its name, and fails when it leaves no verdict or figure line
+# a check writes its log and figures under its name, and fails when it leaves no verdict or figure line. a target
+# that misses its limit while signoff/pending lists it prints MISS with its figure, and fails nothing
 define run_check
 check() { \
   name=$$1; shift; rm -f $$out/$$name.txt; \
   env FIGURES=$$out/$$name.txt "$$@" > $$out/$$name.log 2>&1 || failed=1; \
-  grep -E "^(PASS|FAIL|FIGURE) " $$out/$$name.log || \
+  grep -E "^(PASS|FAIL|MISS|FIGURE) " $$out/$$name.log || \
     { echo "FAIL $$name: no verdict, see $$out/$$name.log"; failed=1; }; \
 }
 endef
 
-# a bad input must fail its own target on what was measured, since a missing input proves nothing about the case
+# a bad input must fail its own target on what was measured, since a missing input proves nothing about the case. it
+# runs with an empty pending list, so that no listed miss stands for its failure
 define expect_failure
 expect() { \
   name=$$1; target=$$2; shift 2; \
-  env FIGURES=$$out/$$name.txt "$$@" > $$out/$$name.log 2>&1; \
+  env FIGURES=$$out/$$name.txt PENDING= "$$@" > $$out/$$name.log 2>&1; \
   verdict=$$(grep "^FAIL $$target:" $$out/$$name.log); \
   if [ -n "$$verdict" ] && ! echo "$$verdict" | grep -q "does not exist"; then \
-    echo "$$name rejected: $$verdict"; \
+    echo "bad input $$name rejected, as it must be: $$verdict"; \
   else \
-    echo "$$name was not rejected by $$target, see $$out/$$name.log"; failed=1; \
+    echo "FAIL bad input $$name was not rejected by $$target, see $$out/$$name.log"; failed=1; \
   fi; \
 }
 endef
@@ -72,9 +74,9 @@ targets-cases:
 	port=build/mtr_port/$(TARGET_STAGE).odb; \
 	LEVEL=mtr_port DATABASE=build/mtr_port/missing.odb $(PNR) tests/target_cells.tcl > $$out/missing_database.log 2>&1; \
 	if verdict=$$(grep "^FAIL slvt: .* does not exist" $$out/missing_database.log); then \
-	  echo "missing_database rejected: $$verdict"; \
+	  echo "bad input missing_database rejected as it must be: $$verdict"; \
 	else \
-	  echo "missing_database was not rejected, see $$out/missing_database.log"; failed=1; \
+	  echo "FAIL bad input missing_database was not rejected, see $$out/missing_database.log"; failed=1; \
 	fi; \
 	expect mtr_port_slvt_swap slvt env LEVEL=mtr_port DATABASE=$$port CASE=tests/cases/mtr_port_slvt_swap.tcl \
 	  $(PNR) tests/target_cells.tcl; \
@@ -141,9 +143,9 @@ ir-path:
 	$(IR_PATH) --analysis build/signoff/dodger_mtr/ir VDD VSS > $$out/ir_path.txt 2>&1 || failed=1; \
 	cat $$out/ir_path.txt; \
 	if $(IR_PATH) --analysis tests/cases/ir_path_truncated VDD VSS > $$out/ir_path_case.txt 2>&1; then \
-	  echo "tests/cases/ir_path_truncated was not rejected"; failed=1; \
+	  echo "FAIL bad input tests/cases/ir_path_truncated was not rejected"; failed=1; \
 	else \
-	  grep "^FAIL" $$out/ir_path_case.txt | sed 's/^/ir_path_truncated rejected: /'; \
+	  grep "^FAIL" $$out/ir_path_case.txt | sed 's|^|bad input tests/cases/ir_path_truncated rejected as it must be: |'; \
 	fi; \
 	exit $$failed
 

@@ -342,7 +342,7 @@ foreach net {VDD VSS} {
   }
 }
 
-verdict ir_top_spread [expr {$worst_pct <= $budget_pct}] \
+limit ir_top_spread [expr {$worst_pct <= $budget_pct}] \
   [format "%.3f%% on %s, with each partition spread over its supply pins (at most %.1f%%)" $worst_pct $worst_net \
     $budget_pct]
 finish
