@@ -21,11 +21,11 @@ $(BENCH_DIR)/link_reset_early_write_rejected.ok: $(BENCH_DIR)/obj/dodger_mtr_tb 
 	  > $(BENCH_DIR)/link_reset_early_write.log 2>&1; \
 	verdict=$$(grep -v '^- ' $(BENCH_DIR)/link_reset_early_write.log | tail -1); \
 	if [ "$$verdict" != "BENCH FAIL" ] || ! grep -q "sender counter" $(BENCH_DIR)/link_reset_early_write.log; then \
-	  echo "tests/cases/link_reset_early_write.f was not rejected on the sender's counter"; \
+	  echo "FAIL bad input tests/cases/link_reset_early_write.f was not rejected on the sender's counter"; \
 	  tail -20 $(BENCH_DIR)/link_reset_early_write.log; \
 	  exit 1; \
 	fi; \
-	echo "tests/cases/link_reset_early_write.f rejected:" \
+	echo "bad input tests/cases/link_reset_early_write.f rejected as it must be:" \
 	  "$$(grep -m1 'sender counter' $(BENCH_DIR)/link_reset_early_write.log)"; \
 	touch $@
 

@@ -17,12 +17,12 @@ $(BENCH_SIM_DIR)/branch_credit_ignored_rejected.ok: $(BENCH_SIM_SOURCES) tests/c
 	status=$$?; \
 	seconds=$$(($$(date +%s) - start)); \
 	if [ $$status -eq 0 ]; then \
-	  echo "tests/cases/branch_credit_ignored.sv passed the bench"; \
+	  echo "FAIL bad input tests/cases/branch_credit_ignored.sv passed the bench"; \
 	  exit 1; \
 	fi; \
 	grep -m1 "^ERROR" $(BENCH_SIM_DIR)/branch_credit_ignored.log | grep -q "granted without a credit" || \
 	  { tail -20 $(BENCH_SIM_DIR)/branch_credit_ignored.log; exit 1; }; \
-	echo "tests/cases/branch_credit_ignored.sv rejected after $$seconds s:" \
+	echo "bad input tests/cases/branch_credit_ignored.sv rejected as it must be after $$seconds s:" \
 	  "$$(grep -m1 'granted without a credit' $(BENCH_SIM_DIR)/branch_credit_ignored.log)"; \
 	touch $@
 
@@ -38,13 +38,13 @@ $(BENCH_SIM_DIR)/output7_fixed_priority_rejected.ok: $(BENCH_SIM_SOURCES) tests/
 	  +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_SIM_DIR)/output7_fixed_priority.log 2>&1; \
 	verdict=$$(grep -v '^- ' $(BENCH_SIM_DIR)/output7_fixed_priority.log | tail -1); \
 	if [ "$$verdict" != "BENCH FAIL" ]; then \
-	  echo "tests/cases/output7_fixed_priority.sv was not rejected"; \
+	  echo "FAIL bad input tests/cases/output7_fixed_priority.sv was not rejected"; \
 	  tail -20 $(BENCH_SIM_DIR)/output7_fixed_priority.log; \
 	  exit 1; \
 	fi; \
 	grep -m1 "^ERROR" $(BENCH_SIM_DIR)/output7_fixed_priority.log | grep -q "output 7: .* round robin gives" || \
 	  { grep -m5 "^ERROR" $(BENCH_SIM_DIR)/output7_fixed_priority.log; exit 1; }; \
-	echo "tests/cases/output7_fixed_priority.sv rejected:" \
+	echo "bad input tests/cases/output7_fixed_priority.sv rejected as it must be:" \
 	  "$$(grep -m1 '^ERROR' $(BENCH_SIM_DIR)/output7_fixed_priority.log)"; \
 	touch $@
 
@@ -60,20 +60,20 @@ $(BENCH_SIM_DIR)/credit_up_bit_stuck_rejected.ok: $(BENCH_SIM_SOURCES) tests/cas
 	@sed -f tests/cases/credit_up_bit_stuck.sed rtl/mtr_port_branch_credit.sv \
 	  > $(BENCH_SIM_DIR)/credit_up_bit_stuck.sv; \
 	changed=$$(diff rtl/mtr_port_branch_credit.sv $(BENCH_SIM_DIR)/credit_up_bit_stuck.sv | grep -c '^>'); \
-	if [ "$$changed" != 1 ]; then echo "tests/cases/credit_up_bit_stuck.sed changed $$changed lines, not 1"; exit 1; fi; \
+	if [ "$$changed" != 1 ]; then echo "FAIL bad input tests/cases/credit_up_bit_stuck.sed changed $$changed lines, not 1"; exit 1; fi; \
 	timeout $(BENCH_SIM_TIMEOUT) poppy sim --threads 2 --timescale 1ns/1ps --top dodger_mtr_tb \
 	  -v $(BENCH_SIM_CELLS) \
 	  $(patsubst rtl/mtr_port_branch_credit.sv,$(BENCH_SIM_DIR)/credit_up_bit_stuck.sv,$(BENCH_SIM_SOURCES)) \
 	  +test=regions +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_SIM_DIR)/credit_up_bit_stuck.log 2>&1; \
 	verdict=$$(grep -v '^- ' $(BENCH_SIM_DIR)/credit_up_bit_stuck.log | tail -1); \
 	if [ "$$verdict" != "BENCH FAIL" ]; then \
-	  echo "tests/cases/credit_up_bit_stuck.sed was not rejected"; \
+	  echo "FAIL bad input tests/cases/credit_up_bit_stuck.sed was not rejected"; \
 	  tail -20 $(BENCH_SIM_DIR)/credit_up_bit_stuck.log; \
 	  exit 1; \
 	fi; \
 	grep -m1 "^ERROR" $(BENCH_SIM_DIR)/credit_up_bit_stuck.log | grep -q "read of 82a8: " || \
 	  { grep -m5 "^ERROR" $(BENCH_SIM_DIR)/credit_up_bit_stuck.log; exit 1; }; \
-	echo "tests/cases/credit_up_bit_stuck.sed rejected:" \
+	echo "bad input tests/cases/credit_up_bit_stuck.sed rejected as it must be:" \
 	  "$$(grep -m1 '^ERROR' $(BENCH_SIM_DIR)/credit_up_bit_stuck.log)"; \
 	touch $@
 

@@ -28,13 +28,13 @@ $(CREDIT_WRAP_DIR)/$(1)_rejected.ok: tests/cases/credit_wrap_$(1).sed rtl/mtr_po
 	@mkdir -p $(CREDIT_WRAP_DIR)
 	@sed -f tests/cases/credit_wrap_$(1).sed rtl/mtr_port_branch_credit.sv > $(CREDIT_WRAP_DIR)/$(1).sv; \
 	changed=$$$$(diff rtl/mtr_port_branch_credit.sv $(CREDIT_WRAP_DIR)/$(1).sv | grep -c '^>'); \
-	if [ "$$$$changed" != 1 ]; then echo "tests/cases/credit_wrap_$(1).sed changed $$$$changed lines, not 1"; exit 1; fi; \
+	if [ "$$$$changed" != 1 ]; then echo "FAIL bad input tests/cases/credit_wrap_$(1).sed changed $$$$changed lines, not 1"; exit 1; fi; \
 	$$(call credit_wrap_run,$(CREDIT_WRAP_DIR)/$(1).sv,$(CREDIT_WRAP_DIR)/$(1).log); \
-	if [ $$$$status -eq 0 ]; then echo "tests/cases/credit_wrap_$(1).sed passed"; exit 1; fi; \
+	if [ $$$$status -eq 0 ]; then echo "FAIL bad input tests/cases/credit_wrap_$(1).sed passed"; exit 1; fi; \
 	grep -m1 "^ERROR" $(CREDIT_WRAP_DIR)/$(1).log | grep -q "$(2)" || \
-	  { echo "tests/cases/credit_wrap_$(1).sed not rejected on '$(2)'"; grep -m3 "ERROR" $(CREDIT_WRAP_DIR)/$(1).log; \
+	  { echo "FAIL bad input tests/cases/credit_wrap_$(1).sed not rejected on '$(2)'"; grep -m3 "ERROR" $(CREDIT_WRAP_DIR)/$(1).log; \
 	    exit 1; }; \
-	echo "tests/cases/credit_wrap_$(1).sed rejected: $$$$(grep -m1 '^ERROR' $(CREDIT_WRAP_DIR)/$(1).log)"; \
+	echo "bad input tests/cases/credit_wrap_$(1).sed rejected as it must be: $$$$(grep -m1 '^ERROR' $(CREDIT_WRAP_DIR)/$(1).log)"; \
 	touch $$@
 endef
 $(eval $(call credit_wrap_case,ignored,granted without a credit))

@@ -126,20 +126,20 @@ handoff-case: $(HANDOFF)/a0/manifest.tsv
 	for name in $$missing; do rm $$out/missing_views/$$name || failed=1; done; \
 	if $(PYTHON_EXE) flow/handoff.py manifest --folder $$out/missing_views $(addprefix --level ,$(LEVELS)) $(HANDOFF_FILES) \
 	    > $$out/missing_views.log 2>&1; then \
-	  echo "tests/cases/handoff_missing_views.txt passed the check"; failed=1; \
+	  echo "FAIL bad input tests/cases/handoff_missing_views.txt passed the check"; failed=1; \
 	else \
 	  for name in $$missing; do \
 	    verdict=$$(grep "^FAIL handoff: $$name is missing" $$out/missing_views.log) && \
-	      echo "tests/cases/handoff_missing_views.txt rejected: $$verdict" || \
+	      echo "bad input tests/cases/handoff_missing_views.txt rejected as it must be: $$verdict" || \
 	      { echo "$$name not reported missing, see $$out/missing_views.log"; failed=1; }; \
 	  done; \
 	fi; \
 	rm -rf $$out/missing_views; \
 	if $(PYTHON_EXE) flow/handoff.py gds --die build/mtr_port/final.gds \
 	    $(foreach level,$(PARTITIONS),--partition build/$(level)/final.gds) > $$out/unmerged_die.log 2>&1; then \
-	  echo "build/mtr_port/final.gds passed the check as the die's GDS"; failed=1; \
+	  echo "FAIL bad input build/mtr_port/final.gds passed the check as the die's GDS"; failed=1; \
 	else \
-	  grep "^FAIL gds" $$out/unmerged_die.log | sed "s|^|build/mtr_port/final.gds as the die's GDS rejected: |" | grep . || \
+	  grep "^FAIL gds" $$out/unmerged_die.log | sed "s|^|bad input build/mtr_port/final.gds as the die's GDS rejected as it must be: |" | grep . || \
 	    { echo "no verdict, see $$out/unmerged_die.log"; failed=1; }; \
 	fi; \
 	exit $$failed
@@ -155,11 +155,11 @@ handoff-sdc-case: $(HANDOFF)/a0/manifest.tsv
 	for case in $(HANDOFF_SDC_CASES); do \
 	  if $(call handoff_sdc_check,a0,mtr_port,$$out/$$case.sdc,constraints/mtr_port.func.sdc,$$out/$$case.log) \
 	      > $$out/$$case.verdict 2>&1; then \
-	    echo "tests/cases/$$case passed the check"; failed=1; \
+	    echo "FAIL bad input tests/cases/$$case passed the check"; failed=1; \
 	  else \
 	    grep -m1 -E "^FAIL handoff sdc: .*($$(sed -n 's/^# expect: //p' tests/cases/$$case))" $$out/$$case.verdict \
-	      | sed "s|^|tests/cases/$$case rejected: |" | grep . || \
-	      { echo "tests/cases/$$case: not rejected for the expected reason, see $$out/$$case.verdict"; failed=1; }; \
+	      | sed "s|^|bad input tests/cases/$$case rejected as it must be: |" | grep . || \
+	      { echo "FAIL bad input tests/cases/$$case: not rejected for the expected reason, see $$out/$$case.verdict"; failed=1; }; \
 	  fi; \
 	done; \
 	exit $$failed

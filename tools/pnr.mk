@@ -73,9 +73,9 @@ check-floorplan: $(foreach level,$(LEVELS),build/$(level)/scan.odb build/$(level
 	done; \
 	if LEVEL=mtr_port STAGE=placed DATABASE=build/mtr_port/place.odb CASE=tests/cases/mtr_port_turned_sram.tcl \
 	    laypnr -no_splash -exit tests/check_floorplan.tcl > build/mtr_port/check_case.log 2>&1; then \
-	  echo "tests/cases/mtr_port_turned_sram.tcl passed the check"; failed=1; \
+	  echo "FAIL bad input tests/cases/mtr_port_turned_sram.tcl passed the check"; failed=1; \
 	else \
-	  echo "tests/cases/mtr_port_turned_sram.tcl rejected: $$(grep -c '^FAIL' build/mtr_port/check_case.log) checks failed"; \
+	  echo "bad input tests/cases/mtr_port_turned_sram.tcl rejected as it must be: $$(grep -c '^FAIL' build/mtr_port/check_case.log) checks failed"; \
 	fi; \
 	exit $$failed
 
@@ -141,9 +141,9 @@ check-flow: $(foreach level,$(LEVELS),build/$(level)/final.odb build/$(level)/fi
 	if LEVEL=mtr_crossbar DATABASE=build/mtr_crossbar/final.odb SPEF=build/mtr_crossbar/final.spef \
 	    LOG=build/mtr_crossbar/final.log DRC=build/mtr_crossbar/reports/route_drc.rpt CASE=tests/cases/mtr_crossbar_open_wires.tcl \
 	    laypnr -threads $(THREADS) -no_splash -exit tests/check_flow.tcl > build/mtr_crossbar/check_flow_case.log 2>&1; then \
-	  echo "tests/cases/mtr_crossbar_open_wires.tcl passed the check"; failed=1; \
+	  echo "FAIL bad input tests/cases/mtr_crossbar_open_wires.tcl passed the check"; failed=1; \
 	else \
-	  echo "tests/cases/mtr_crossbar_open_wires.tcl rejected: $$(grep -c '^FAIL' build/mtr_crossbar/check_flow_case.log) checks failed"; \
+	  echo "bad input tests/cases/mtr_crossbar_open_wires.tcl rejected as it must be: $$(grep -c '^FAIL' build/mtr_crossbar/check_flow_case.log) checks failed"; \
 	fi; \
 	exit $$failed
 

@@ -34,11 +34,11 @@ $(RESET_SIM_DIR)/no_core_reset_rejected.ok: $(RESET_SIM_SOURCES) $(RESET_SIM_CEL
 	@mkdir -p $(RESET_SIM_DIR)
 	@$(call reset_sim_run,-f tests/cases/reset_x_no_core_reset.f,$(RESET_SIM_DIR)/no_core_reset.log); \
 	if [ $$status -eq 0 ]; then \
-	  echo "tests/cases/reset_x_no_core_reset.f passed the reset check"; \
+	  echo "FAIL bad input tests/cases/reset_x_no_core_reset.f passed the reset check"; \
 	  exit 1; \
 	fi; \
 	grep -q "^RESET X FAIL" $(RESET_SIM_DIR)/no_core_reset.log || { tail -20 $(RESET_SIM_DIR)/no_core_reset.log; exit 1; }; \
-	echo "tests/cases/reset_x_no_core_reset.f rejected after $$seconds s: $$(grep '^RESET X FAIL' $(RESET_SIM_DIR)/no_core_reset.log)"; \
+	echo "bad input tests/cases/reset_x_no_core_reset.f rejected as it must be after $$seconds s: $$(grep '^RESET X FAIL' $(RESET_SIM_DIR)/no_core_reset.log)"; \
 	touch $@
 
 # every port enable held at 0 from time 0, so that only the reset term opens the port gates
@@ -61,13 +61,13 @@ $(RESET_SIM_DIR)/gates_closed_rejected.ok: $(RESET_SIM_SOURCES) $(RESET_SIM_CELL
 	@mkdir -p $(RESET_SIM_DIR)
 	@$(call reset_sim_run,-f tests/cases/reset_x_gates_closed.f,$(RESET_SIM_DIR)/gates_closed.log); \
 	if [ $$status -eq 0 ]; then \
-	  echo "tests/cases/reset_x_gates_closed.f passed the reset check"; \
+	  echo "FAIL bad input tests/cases/reset_x_gates_closed.f passed the reset check"; \
 	  exit 1; \
 	fi; \
 	grep -q "^RESET X FAIL" $(RESET_SIM_DIR)/gates_closed.log && \
 	  grep -qE "^FAIL .* (write|read) enable: X or Z" $(RESET_SIM_DIR)/gates_closed.log || \
 	  { tail -20 $(RESET_SIM_DIR)/gates_closed.log; exit 1; }; \
-	echo "tests/cases/reset_x_gates_closed.f rejected after $$seconds s:" \
+	echo "bad input tests/cases/reset_x_gates_closed.f rejected as it must be after $$seconds s:" \
 	  "$$(grep -cE '^FAIL .* (write|read) enable: X or Z' $(RESET_SIM_DIR)/gates_closed.log) gated enables unknown"; \
 	touch $@
 

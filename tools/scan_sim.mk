@@ -79,11 +79,11 @@ $(SCAN_SIM_DIR)/mtr_port/faults_rejected.ok: $(SCAN_SIM_DIR)/mtr_port/faults_net
 	@rm -f $@
 	@$(call scan_sim_run,mtr_port,$<,mtr_port=build/mtr_port/place.log,$(SCAN_SIM_DIR)/mtr_port/faults_shift); \
 	if [ $$status -eq 0 ]; then \
-	  echo "tests/cases/mtr_port_scan_faults.tcl passed the scan shift check"; \
+	  echo "FAIL bad input tests/cases/mtr_port_scan_faults.tcl passed the scan shift check"; \
 	  exit 1; \
 	fi; \
 	grep -q "^SCAN SHIFT FAIL" $(SCAN_SIM_DIR)/mtr_port/faults_shift/report.txt || exit 1; \
-	echo "tests/cases/mtr_port_scan_faults.tcl rejected"; \
+	echo "bad input tests/cases/mtr_port_scan_faults.tcl rejected as it must be"; \
 	touch $@
 
 scan-sim: $(foreach level,$(LEVELS),$(SCAN_SIM_DIR)/$(level)/$(SCAN_SIM_STAGE)_shift.ok) \
