@@ -51,22 +51,27 @@ ci-early: place views
 # every level from a clean checkout to GDS, the whole sign-off of each, revision B0 by its ECO from A0's layouts and
 # sign-off parasitics with its own sign-off, and the project's own checks. each level's report lands in
 # build/signoff/NAME, where the top's run finds its partitions' verdicts. with make -j the runs that don't wait on each
-# other go side by side; make signoff fails at the end when a level's sign-off exits with an error (SIGNOFF FAIL or
-# ERROR; OPEN, whose misses are all on the pending list, exits 0) or any check failed
+# other go side by side. at the end a summary gives each level's verdict with every unmet item and its figure, and the
+# checks' listed misses. make signoff exits 0 when every level's sign-off exits 0 (SIGNOFF PASS, or OPEN, whose misses
+# are all on the pending list) and the checks pass, with each miss of theirs on the pending list; only SIGNOFF PASS is
+# signed off
 signoff: signoff-a0 signoff-b0 signoff-checks
 	@failed=0; \
+	$(PYTHON_EXE) tests/signoff_summary.py build/signoff $(SIGNOFF_NAMES) --checks build/signoff/checks.log || failed=1; \
 	for name in $(SIGNOFF_NAMES) checks; do \
 	  status=$$(cat build/signoff/$$name.status); \
-	  if [ "$$status" != 0 ]; then echo "$$name: exited with status $$status"; failed=1; fi; \
+	  if [ "$$status" != 0 ]; then echo "FAIL $$name: exited with status $$status"; failed=1; fi; \
 	done; \
 	exit $$failed
 
 # the project's checks read A0's layouts and the top's whole A0 run (IR share and path), and B0's layouts, but no
-# report of B0, so they run beside B0's whole sign-off; their exit status lands in build/signoff/checks.status
+# report of B0, so they run beside B0's whole sign-off; their output lands in build/signoff/checks.log and their exit
+# status in build/signoff/checks.status
 SIGNOFF_CHECKS = bench credit-wrap check-flow equivalence scan-sim reset-sim targets targets-cases targets-b0 flat-timing \
   flat-timing-case top-ir top-ir-case ir-path handoff
 signoff-checks: | build/signoff/dodger_mtr.status b0
-	@$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS); echo $$? > build/signoff/checks.status
+	@{ $(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) 2>&1; echo $$? > build/signoff/checks.status; } \
+	  | tee build/signoff/checks.log
 
 # a level's whole sign-off is run again when its configuration, the pending list, its layout or its sources change. the
 # run's exit status lands in build/signoff/NAME.status, so that a level that does not pass stops neither the runs of
