@@ -101,8 +101,8 @@ build/signoff/dodger_mtr_b0.status: $(foreach level,$(PARTITIONS),build/signoff/
     $(call partition_views,build/b0/$(level),$(level)))
 
 # the top's sign-off process takes 15 to 20 GB, so the two revisions' runs of the top go one after the other. a
-# partition's whole run takes 6 to 9 GB, and each revision's run of a partition goes after the other's too: with four
-# whole runs side by side beside the top's layout, memory ran out and the kernel killed the crossbar's B0 run
+# partition's whole run takes 6 to 9 GB, and each revision's run of a partition goes after the other's too: four whole
+# runs side by side beside the top's layout take more memory than a machine of 47 GB has
 build/signoff/dodger_mtr_b0.status: | build/signoff/dodger_mtr.status
 $(foreach level,$(PARTITIONS),$(eval build/signoff/$(level)_b0.status: | build/signoff/$(level).status))
 
