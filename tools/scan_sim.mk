@@ -73,17 +73,21 @@ $(SCAN_SIM_DIR)/%/$(SCAN_SIM_STAGE)_shift.ok: $$(call scan_sim_netlists,$$*) $(S
 	if [ $$status -ne 0 ]; then exit 1; fi; \
 	touch $@
 
-# the bad input must fail: crossed, cut, lengthened and shortened chains in the placed port
+# the bad input must fail: crossed, cut, lengthened and shortened chains in the placed port. its chains' verdicts go to
+# build/scan_sim/mtr_port/faults_shift.log, and the check's own verdict line is printed with the rejection
 $(SCAN_SIM_DIR)/mtr_port/faults_rejected.ok: $(SCAN_SIM_DIR)/mtr_port/faults_netlist.v $(SCAN_SIM_MODELS) \
     tests/scan_chains.py tests/scan_shift_tb.sv tools/scan_sim.mk
 	@rm -f $@
-	@$(call scan_sim_run,mtr_port,$<,mtr_port=build/mtr_port/place.log,$(SCAN_SIM_DIR)/mtr_port/faults_shift); \
-	if [ $$status -eq 0 ]; then \
+	@( $(call scan_sim_run,mtr_port,$<,mtr_port=build/mtr_port/place.log,$(SCAN_SIM_DIR)/mtr_port/faults_shift); \
+	  exit $$status ) > $(SCAN_SIM_DIR)/mtr_port/faults_shift.log 2>&1; \
+	if [ $$? -eq 0 ]; then \
 	  echo "FAIL bad input tests/cases/mtr_port_scan_faults.tcl passed the scan shift check"; \
 	  exit 1; \
 	fi; \
-	grep -q "^SCAN SHIFT FAIL" $(SCAN_SIM_DIR)/mtr_port/faults_shift/report.txt || exit 1; \
-	echo "bad input tests/cases/mtr_port_scan_faults.tcl rejected as it must be"; \
+	verdict=$$(grep "^SCAN SHIFT FAIL" $(SCAN_SIM_DIR)/mtr_port/faults_shift/report.txt) || \
+	  { echo "FAIL bad input tests/cases/mtr_port_scan_faults.tcl: no verdict of the scan shift check"; \
+	    tail -20 $(SCAN_SIM_DIR)/mtr_port/faults_shift.log; exit 1; }; \
+	echo "bad input tests/cases/mtr_port_scan_faults.tcl rejected as it must be: $$verdict"; \
 	touch $@
 
 scan-sim: $(foreach level,$(LEVELS),$(SCAN_SIM_DIR)/$(level)/$(SCAN_SIM_STAGE)_shift.ok) \
