@@ -31,11 +31,11 @@ def level_lines(folder, name):
     lines = ["%-16s %s" % (name, words.get(verdict, "SIGNOFF %s, not signed off" % verdict))]
     for check, body in checks.items():
         status = body.get("status")
-        if status in ("pass", "na"):
+        if status in ("pass", "na", "n/a"):
             continue
         lines.append("    %s %s" % (check, status))
         for item in body.get("items", []):
-            if item.get("status") not in ("pass", "na"):
+            if item.get("status") not in ("pass", "na", "n/a"):
                 lines.append("      %s %s: %s" % (item.get("status"), item.get("name"), item.get("text")))
     return verdict in ("PASS", "OPEN"), lines
 
