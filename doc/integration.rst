@@ -11,9 +11,9 @@ interface specification, and its design in the specification.
 Two revisions are handed over, built from the repaired RTL in one build folder.
 A0 is the routed layout: the port of run 139, the crossbar of release 1.0,
 whose RTL did not change, and the top of run 149. B0 is a hold and transition
-ECO on A0's layouts (runs 148 and 150), and run 164 made every layout again
-from a clean checkout with the same records. The whole sign-off runs are run
-164 for A0 at every level and for B0's partitions, and run 156 for B0's top. B0 keeps A0's outline,
+ECO on A0's layouts (runs 148 and 150). Run 165 made every layout of both
+revisions from a clean checkout and ran the whole sign-off of every level, and
+its records equal the committed ones. B0 keeps A0's outline,
 pins, macros and clock trees, so a chip floorplan made for A0 takes B0
 unchanged.
 
@@ -136,7 +136,7 @@ and the scan pins stand at the middle of the west edge. Positions along the
 north and south edges are measured from the west edge, and along the east and
 west edges from the south edge. The table is read from the routed DEF of run 111,
 whose pins the top of run 149 repeats. B0's pins are A0's, which sign-off's
-frozen check confirms at every level (runs 164 and 156).
+frozen check confirms at every level (run 165).
 
 .. list-table::
    :header-rows: 1
@@ -320,25 +320,25 @@ activity.
      - 0.59%
      - 0.54%
      - 1%
-     - run 164
+     - run 165
    * - ``mtr_crossbar``
      - 34.7 mW
      - 0.39%
      - 0.38%
      - 1%
-     - run 164
+     - run 165
    * - top, at sign-off
      - 518.5 mW for the die
      - 5.49% (open, the tool's row)
      - 4.84%
      - 2%
-     - run 164
+     - run 165
    * - top, partitions spread over their pins
      -
      - 1.65%
      - 1.40%
      - 2%
-     - ``make top-ir`` in run 164
+     - ``make top-ir`` in run 165
 
 Clocks
 ======
@@ -377,7 +377,7 @@ the top's registers (run 151, A0). The port budgets count from that register's
 clock. B0's reference registers are others, with arrivals within 0.03 ps of
 A0's (sign-off's timing checks on the last round of run 150). The layout flow's
 figures for ``core_clk`` on its own extraction, without derates, are below
-(``make targets`` in run 164).
+(``make targets`` in run 165).
 
 .. list-table::
    :header-rows: 1
@@ -527,7 +527,7 @@ output, so a chain with an odd number of flops delivers its input inverted. The
 12 synchronizer flops of the top are in no chain, and the SRAM macros have no
 test logic of their own. The table gives the chains of the routed netlists of
 the repaired design (the port of run 139, the crossbar of run 111 and the top of
-run 149), as ``make scan-sim`` traced and shifted them in run 164.
+run 149), as ``make scan-sim`` traced and shifted them in run 165.
 
 .. list-table::
    :header-rows: 1
@@ -624,10 +624,10 @@ plan. The figures are sign-off's, from the runs named.
      - 20 ps
    * - Outline, pins, macros, clock trees
      - runs 139, 148 (crossbar, as release 1.0) and 149
-     - A0's, unchanged at every level (frozen check, runs 164 and 156)
+     - A0's, unchanged at every level (frozen check, run 165)
    * - Logic
      - equivalent to the RTL
-     - equivalent to the RTL at every level (equiv check, runs 164 and 156)
+     - equivalent to the RTL at every level (equiv check, run 165)
    * - Cells added and resized, share of the level's instances
      -
      - port 63 and 270 (0.54%), crossbar 108 and 830 (1.08%), top 2 and 75
@@ -650,9 +650,9 @@ plan. The figures are sign-off's, from the runs named.
      - port 76.1 ps, crossbar 76.1 ps, top 75.9 ps
    * - Sign-off verdict
      - port PASS, crossbar PASS, top OPEN on IR drop alone, the tool's row,
-       so the top is not signed off (run 164)
-     - port PASS and crossbar PASS (run 164), top OPEN on IR drop alone, the
-       tool's row, so the top is not signed off (run 156)
+       so the top is not signed off (run 165)
+     - port PASS and crossbar PASS (run 165), top OPEN on IR drop alone, the
+       tool's row, so the top is not signed off (run 165)
 
 The figures are from those runs. Hold uncertainty and transition are the only
 constraint changes, and both come from ``constraints/b0.sdc``, read after each
@@ -665,7 +665,7 @@ Open items
 
 The pending list of sign-off holds three rows, all on the top's static IR
 drop. Both partitions of both revisions are SIGNOFF PASS. Each revision's top
-is SIGNOFF OPEN on its IR drop alone (runs 164 and 156), so neither top is
+is SIGNOFF OPEN on its IR drop alone (run 165), so neither top is
 signed off. Pin names are the die's.
 
 .. list-table::
@@ -687,7 +687,7 @@ signed off. Pin names are the die's.
        points that the path split counts lie in the port's own M6 pin. The
        project's check with the current drawn along the pins reads 1.65% and
        1.40%, and 2.24% and 1.94% with the port.
-     - runs 164 and 156; ``make top-ir`` and ``make ir-path`` in run 164
+     - run 165; ``make top-ir`` and ``make ir-path`` in run 165
    * - Hold buffers of the top's own cells
      - A0
      - 11.56% of the top's own cell area; 2.06% over the chip, against
@@ -696,12 +696,12 @@ signed off. Pin names are the die's.
        derated insertion delay, and the top's own cells are mostly edge
        registers. The requirement counts the design's cell area, all
        levels together.
-     - ``make targets`` in run 164
+     - ``make targets`` in run 165
    * - Hold buffers of the top's own cells
      - B0
      - 11.57% of the top's own cell area; 2.11% over the chip
      - As in A0.
-     - ``make targets-b0`` in run 164
+     - ``make targets-b0`` in run 165
    * - Narrowest die-input windows
      - both
      - A0 setup +0.7 ps at ``local_south_in_data[210]``; B0 setup +1.5 ps
@@ -709,7 +709,7 @@ signed off. Pin names are the die's.
      - B0's 4 ps of extra hold uncertainty narrows the window between the
        input delay at SS and hold at FF, and the capture registers' clocks
        are frozen.
-     - runs 164 and 156
+     - run 165
    * - SRAM timing
      - both
      - every path through an SRAM

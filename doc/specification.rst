@@ -1013,7 +1013,7 @@ latency at SS within 8 ps. A single tree over both balanced the registers behind
 13 levels of buffers, 510 ps at SS, and the 5% derates on that insertion left no
 window at the local inputs (below). With the clock pins at the centre and the two
 trees, the insertion delay at the top's registers is 425 ps at SS and 267 ps at
-FF (mean arrival, ``make targets`` in run 164).
+FF (mean arrival, ``make targets`` in run 165).
 
 Edge band registers are kept within 30 ps of the mean clock arrival, because the
 die port budgets count from it. Clock slew at register pins stays within 60 ps at
@@ -1088,7 +1088,7 @@ synchronizer's first stage. The synchronizers have no scan twin and are left
 out. Each partition has its own ``scan_in`` and ``scan_out`` ports, which the top
 routes to the die pins. The flop counts below are those of the routed netlists
 of runs 139 (port), 86 (crossbar) and 149 (top), as ``make scan-sim`` traced
-them in run 164.
+them in run 165.
 
 .. list-table::
    :header-rows: 1
@@ -1280,9 +1280,9 @@ SS against 29 ps in LVT). A project script measures the share at each level.
 
 Hold buffers stay under 7% of the design's cell area, counted over all levels
 together with each partition once a copy, as the requirements count it. A0 has
-2.06% and B0 2.11% (``make targets`` and ``make targets-b0`` in run 164).
+2.06% and B0 2.11% (``make targets`` and ``make targets-b0`` in run 165).
 Each level's own share is kept as a figure: 1.28% in the port partition and
-1.21% in the crossbar, and 11.56% of the top's own cell area (run 164), where
+1.21% in the crossbar, and 11.56% of the top's own cell area (run 165), where
 most cells are edge band registers and each die input needs about 40 ps of hold
 delay at FF against the derated insertion delay. The SRAM inputs need
 about 55 ps of hold and get half a cycle from the falling-edge launch. The
